@@ -140,28 +140,34 @@ signoff: eco
 # ECO on the routed database of ECO_FROM, into the variant eco
 # ---------------------------------------------------------------------------
 ECO_FROM ?= run7
-ECO_DIR  := $(WORK)/results/ihp-sg13g2/qtr/eco
+ECO_VARIANT ?= eco
+ECO_DIR  := $(WORK)/results/ihp-sg13g2/qtr/$(ECO_VARIANT)
+ECO_INPUTS := flow/eco_extract.tcl flow/eco_load.tcl flow/eco_route.tcl flow/eco_buffer.tcl \
+              flow/eco_clock.tcl flow/eco.tcl flow/eco_drc.tcl flow/config.mk
+ECO_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
+          NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(ECO_VARIANT) run
 .PHONY: eco
 
 eco:
 	$(MAKE) --no-print-directory gds VARIANT=$(ECO_FROM)
-	@hash=$$( { cat $(WORK)/stamps/$(ECO_FROM)/gds.hash; sha256sum flow/eco_extract.tcl flow/eco_clock.tcl flow/eco.tcl flow/eco_drc.tcl flow/config.mk; } | sha256sum | cut -d ' ' -f 1 ); \
-	if [ -f $(ECO_DIR)/6_final.gds ] && [ "$$hash" = "$$(cat $(WORK)/stamps/eco.hash 2>/dev/null)" ]; then \
+	@hash=$$( { cat $(WORK)/stamps/$(ECO_FROM)/gds.hash; sha256sum $(ECO_INPUTS); } | sha256sum | cut -d ' ' -f 1 ); \
+	if [ -f $(ECO_DIR)/6_final.gds ] && [ "$$hash" = "$$(cat $(WORK)/stamps/$(ECO_VARIANT).hash 2>/dev/null)" ]; then \
 	  echo "eco: inputs unchanged, $(ECO_DIR)/6_final.gds kept"; \
 	else \
-	  rm -rf $(ECO_DIR) $(WORK)/stamps/eco.hash && mkdir -p $(ECO_DIR) && \
+	  rm -rf $(ECO_DIR) $(WORK)/stamps/$(ECO_VARIANT).hash && mkdir -p $(ECO_DIR) && \
 	  for file in 1_2_yosys.v 2_floorplan.odb 5_route.sdc 6_final.odb 6_final.sdc 6_final.spef; do \
 	    cp $(WORK)/results/ihp-sg13g2/qtr/$(ECO_FROM)/$$file $(ECO_DIR)/ || exit 1; \
 	  done && \
+	  QTR_ECO_DB=6_final.odb QTR_ECO_SPEF=6_0_eco_buffer_nominal.spef $(ECO_RUN) \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_buffer_extract && \
+	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_buffer.tcl RUN_LOG_NAME_STEM=6_0_eco_buffer && \
+	  QTR_ECO_DB=6_0_eco_buffer.odb QTR_ECO_SPEF=6_0_eco_nominal.spef $(ECO_RUN) \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract && \
+	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_drc.tcl RUN_LOG_NAME_STEM=6_0_eco_drc && \
 	  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
-	    NUM_CORES=$(NUM_CORES) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract && \
-	  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
-	    NUM_CORES=$(NUM_CORES) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
-	  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
-	    NUM_CORES=$(NUM_CORES) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_drc.tcl RUN_LOG_NAME_STEM=6_0_eco_drc && \
-	  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
-	    NUM_CORES=$(NUM_CORES) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds && \
-	  echo $$hash > $(WORK)/stamps/eco.hash; \
+	    NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds && \
+	  echo $$hash > $(WORK)/stamps/$(ECO_VARIANT).hash; \
 	fi
 
 # ---------------------------------------------------------------------------

@@ -4,10 +4,11 @@
 
 # The tree builder balances the rx root's branches with chains of delay buffers
 # judged on estimated wires, and on the extraction the ungated registers of
-# u_clkrst still arrived last behind such a chain. A chain buffer above the
-# latest sink is removed while that narrows the rx_clk arrival spread; the
-# spread is predicted from each buffer's extracted delay, so the sinks are timed
-# once. The nets that the removals join are routed again with the ECO's others.
+# u_clkrst and the integrator's SRAM still arrived last behind such chains. Chain
+# buffers above the latest sinks are removed while that narrows the rx_clk
+# arrival spread; the spread is predicted from each buffer's extracted delay, so
+# the sinks are timed once. The nets that the removals join are routed again
+# with the ECO's others.
 set block [ord::get_db_block]
 set ::eco_clock_nets {}
 
@@ -76,14 +77,37 @@ proc eco_clock_spread {arrival} {
   return [list [lindex $values 0] [lindex $values end]]
 }
 
+# A removal is judged by the spread, and where two branches end level, by the
+# number of sinks within 50 ps of the latest: the first removal then does not
+# narrow the spread, but it lets the next one do so.
+proc eco_clock_score {arrival} {
+  lassign [eco_clock_spread $arrival] low high
+  set top 0
+  foreach value [dict values $arrival] {
+    if {$value > $high - 0.05} {
+      incr top
+    }
+  }
+  return [list [expr {$high - $low}] $top]
+}
+
+proc eco_clock_better {score than} {
+  lassign $score spread top
+  lassign $than best_spread best_top
+  expr {$spread < $best_spread - 0.002 || ($spread <= $best_spread + 0.001 && $top < $best_top)}
+}
+
 # ---------------------------------------------------------------------------
 # Removals, predicted
 # ---------------------------------------------------------------------------
+# Each round takes, of the chain buffers above the latest sink, the one whose
+# removal scores best, and stops when none improves on the present tree.
 set removed {}
+set delays  {}
 lassign [eco_clock_spread $arrival] low high
 puts [format "eco_clock: rx_clk spread %.3f ns (%.3f to %.3f) over %d sinks" \
   [expr {$high - $low}] $low $high [dict size $arrival]]
-for {set round 0} {$round < 20} {incr round} {
+for {set round 0} {$round < 40} {incr round} {
   lassign [eco_clock_spread $arrival] low high
   set latest ""
   dict for {name value} $arrival {
@@ -92,27 +116,32 @@ for {set round 0} {$round < 20} {incr round} {
       break
     }
   }
-  set candidates {}
+  set best ""
   foreach buffer [dict get $upstream $latest] {
-    if {$buffer ni $removed} {
-      lappend candidates $buffer
+    if {$buffer in $removed} {
+      continue
+    }
+    if {![dict exists $delays $buffer]} {
+      dict set delays $buffer [expr {[get_property [get_pins $buffer/X] arrival_max_rise]
+                                     - [get_property [get_pins $buffer/A] arrival_max_rise]}]
+    }
+    set delay [dict get $delays $buffer]
+    set trial {}
+    dict for {name value} $arrival {
+      dict set trial $name [expr {$buffer in [dict get $upstream $name] ? $value - $delay : $value}]
+    }
+    set score [eco_clock_score $trial]
+    if {$best eq "" || [eco_clock_better $score $best_score]} {
+      set best       $buffer
+      set best_score $score
+      set best_trial $trial
     }
   }
-  if {![llength $candidates]} {
+  if {$best eq "" || ![eco_clock_better $best_score [eco_clock_score $arrival]]} {
     break
   }
-  set buffer [lindex $candidates end]
-  set delay  [expr {[get_property [get_pins $buffer/X] arrival_max_rise] - [get_property [get_pins $buffer/A] arrival_max_rise]}]
-  set trial {}
-  dict for {name value} $arrival {
-    dict set trial $name [expr {$buffer in [dict get $upstream $name] ? $value - $delay : $value}]
-  }
-  lassign [eco_clock_spread $trial] new_low new_high
-  if {$new_high - $new_low >= $high - $low - 0.005} {
-    break
-  }
-  lappend removed $buffer
-  set arrival $trial
+  lappend removed $best
+  set arrival $best_trial
 }
 
 # ---------------------------------------------------------------------------
