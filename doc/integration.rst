@@ -18,12 +18,14 @@ registers and behaviour are given in Nepheline-QTR interface, and the
 design in Nepheline-QTR specification. This document gives what the views
 do not carry.
 
-Every figure below names the run it comes from. Run eco1 is the ECO stage at
-commit 7727110 on the routed database of run run3 (runs/eco1.rst), which was
-then the variant eco. The figures of the current run eco (commit 5f51c1a, on
-run7, with the Metal5 grid and a rebuilt clock tree) have not yet replaced
-them, except where a row names run eco. The current run's timing, skew and
-stop-restart figures are in the README and runs/eco.rst.
+Every figure below comes from the release run and is marked release. That
+run is ``make signoff`` at commit 3029f11 in a clean checkout. It builds run7
+from the RTL, repairs run7's routed database with the two-pass ECO of
+runs/eco4.rst into the variant eco, judges the result with ``signoff run
+signoff/qtr.toml -D variant=eco``, writes and checks the views, and runs
+``scripts/measure.sh eco``. Sign-off ended in SIGNOFF PASS with 30 checks
+passed and four not applicable, the views' check in VIEWS PASS, and the
+measurements with 8 passed and 0 failed.
 
 2 Views
 =======
@@ -85,21 +87,25 @@ delays are the clock driver, the clock-to-output arc and the reference
 arrival at an output, and at an input the reference arrival, the data
 driver, twice the domain's latest insertion and the arc. The 50 ps covers
 the driver delay into a lumped capacitance where sign-off sees the net's
-RC, and the ideal pin transition of the views. Tried on run eco1, a slow
-view written from the typical corner and views with the clock driver in
-their arcs both fell outside. por_n is not compared, because it has no port budget but a
-bound of one rx_clk period that ignores clock latency.
+RC, and the ideal pin transition of the views. A slow view written from
+the typical corner, and views with the clock driver in their arcs, were
+tried on an earlier run (eco1, runs/eco1.rst) and both fell outside. por_n
+is not compared, because it has no port budget but a bound of one rx_clk
+period that ignores clock latency.
 
-The check on the views of run eco1, written by scripts/write_views.tcl from
-sign-off's extraction, is summarized below.
+The check on the views of the release run, written by
+scripts/write_views.tcl from sign-off's extraction, is summarized below.
 
-=======  ============  =============================  =====================
+=======  ============  =============================  =======
 Corner   Port checks   Sign-off less view             Run
-=======  ============  =============================  =====================
-slow     664           -0.359 to +0.023 ns            eco1
-typical  664           -0.210 to +0.020 ns            eco1
-fast     664           -0.128 to +0.021 ns            eco1
-=======  ============  =============================  =====================
+=======  ============  =============================  =======
+slow     663           -0.327 to +0.020 ns            release
+typical  663           -0.192 to +0.019 ns            release
+fast     664           -0.120 to +0.022 ns            release
+=======  ============  =============================  =======
+
+At slow and typical the hold of pnt_report_ready is not compared, because
+no endpoint's worst path in sign-off's report starts there.
 
 3 Pins
 ======
@@ -137,27 +143,30 @@ sys_clk     50 MHz     20 ns      terminal reference, north pin               al
 ring_clk    25 MHz     40 ns      housekeeping controller, north pin          stopped between ring transactions
 ==========  =========  =========  ==========================================  ==========================================
 
-The insertion of each tree is given below in ns for run eco1, as the
-earliest and latest arrival of the rising edge. The view figures are the
-Liberty's clock tree paths from the pin, without a driver. The measured
-figures are scripts/clock_report.tcl on the run's database with sign-off's
-extraction of the corner, with the sg13g2_buf_4 on the clock pin, over
-every register and SRAM clock pin. The mean arrival is the one that
-sign-off's port budgets count from, with the same driver.
+The insertion of each tree is given below in ns for the release run, as
+the earliest and latest arrival of the rising edge. The view figures are
+the rising minimum and maximum clock tree paths of the Liberty view from
+the pin, without a driver. The measured figures are scripts/clock_report.tcl
+on the run's database with sign-off's extraction of the corner, with the
+sg13g2_buf_4 on the clock pin and without derates, over every register and
+SRAM clock pin. The mean arrival is sign-off's figure for the corner, which
+the port budgets count from. It is the mean over the domain's register
+clock pins, the SRAMs aside, of each pin's arrival midway between its early
+and late derated values, with the same driver.
 
-==========  ========  ==============  ==============  ========  ========  ============  =====
+==========  ========  ==============  ==============  ========  ========  ============  =======
 Clock       Corner    View            Measured        Skew      Sinks     Mean arrival  Run
-==========  ========  ==============  ==============  ========  ========  ============  =====
-rx_clk      slow      1.548 to 2.168  1.846 to 2.477  0.630     4,802     2.104         eco1
-rx_clk      typical   1.022 to 1.414  1.189 to 1.587  0.399     4,802     1.348         eco1
-rx_clk      fast      0.714 to 1.009  0.811 to 1.105  0.295     4,802     0.920         eco1
-sys_clk     slow      0.586 to 0.824  0.729 to 0.969  0.240     460       0.872         eco1
-sys_clk     typical   0.378 to 0.546  0.464 to 0.633  0.169     460       0.562         eco1
-sys_clk     fast      0.266 to 0.393  0.317 to 0.447  0.130     460       0.390         eco1
-ring_clk    slow      0.359 to 0.413  0.466 to 0.520  0.054     95        0.475         eco1
-ring_clk    typical   0.231 to 0.270  0.293 to 0.332  0.038     95        0.300         eco1
-ring_clk    fast      0.162 to 0.191  0.197 to 0.228  0.030     95        0.203         eco1
-==========  ========  ==============  ==============  ========  ========  ============  =====
+==========  ========  ==============  ==============  ========  ========  ============  =======
+rx_clk      slow      1.706 to 2.148  1.995 to 2.439  0.444     4,690     2.087         release
+rx_clk      typical   1.104 to 1.438  1.267 to 1.609  0.342     4,690     1.339         release
+rx_clk      fast      0.762 to 1.047  0.857 to 1.144  0.288     4,690     0.913         release
+sys_clk     slow      0.686 to 1.060  0.948 to 1.325  0.377     460       1.109         release
+sys_clk     typical   0.459 to 0.721  0.605 to 0.870  0.265     460       0.714         release
+sys_clk     fast      0.330 to 0.532  0.412 to 0.617  0.205     460       0.492         release
+ring_clk    slow      0.367 to 0.628  0.499 to 0.762  0.262     95        0.563         release
+ring_clk    typical   0.243 to 0.441  0.318 to 0.518  0.200     95        0.362         release
+ring_clk    fast      0.171 to 0.330  0.212 to 0.374  0.163     95        0.248         release
+==========  ========  ==============  ==============  ========  ========  ============  =======
 
 The ADC forwards rx_clk with its data, and its window (data changes 3.3 to
 4.0 ns after rx_clk rises) is timed at the block's pins. The rx tree
@@ -178,29 +187,29 @@ the same arrival less the driver, from the clock pin.
 5 Port budgets
 ==============
 
-The budgets of the functional mode and the worst slack that sign-off found
-over the three corners are listed below. An ADC budget counts from rx_clk
-at the pins, every other one from the mean arrival of its clock (section
-4). Budgets apply in func. In shift, every port keeps its functional budget
-on the 40 ns clocks, and the scan ports have 8 ns.
+The budgets of the functional mode and the worst slack that sign-off
+reported over the three corners are listed below. An ADC budget counts
+from rx_clk at the pins, every other one from the mean arrival of its
+clock (section 4). Budgets apply in func. In shift, every port keeps its
+functional budget on the 40 ns clocks, and the scan ports have 8 ns.
 
-====================================  ========  =================  ========  =======================  ======================  =====
+====================================  ========  =================  ========  =======================  ======================  =======
 Ports                                 Clock     Budget (max, min)  Counted   Worst setup slack        Worst hold slack        Run
                                                                    from
-====================================  ========  =================  ========  =======================  ======================  =====
-adc_data (in)                         rx_clk    4.0, 3.3 ns        pin       3.596 ns, fast           1.356 ns, slow          eco1
-dec_decision, dec_decision_valid      rx_clk    2.9, 0.0 ns        mean      2.214 ns, slow           0.261 ns, fast          eco1
+====================================  ========  =================  ========  =======================  ======================  =======
+adc_data (in)                         rx_clk    4.0, 3.3 ns        pin       3.656 ns, fast           1.355 ns, slow          release
+dec_decision, dec_decision_valid      rx_clk    2.9, 0.0 ns        mean      2.346 ns, slow           0.141 ns, fast          release
 (in)
-dec_soft_data, dec_soft_valid (out)   rx_clk    3.3, 0.0 ns        mean      2.460 ns, slow           0.173 ns, fast          eco1
-pnt_report_ready (in)                 sys_clk   8.0, 0.0 ns        mean      9.123 ns, slow           0.194 ns, fast          eco1
-pnt_report_data, pnt_report_valid,    sys_clk   9.0, 0.0 ns        mean      9.241 ns, slow           0.112 ns, fast          eco1
+dec_soft_data, dec_soft_valid (out)   rx_clk    3.3, 0.0 ns        mean      2.550 ns, slow           0.149 ns, fast          release
+pnt_report_ready (in)                 sys_clk   8.0, 0.0 ns        mean      8.804 ns, slow           0.311 ns, fast          release
+pnt_report_data, pnt_report_valid,    sys_clk   9.0, 0.0 ns        mean      9.204 ns, slow           0.193 ns, fast          release
 pnt_report_first, pnt_rx_lost (out)
-ring_in_data, ring_in_frame (in)      ring_clk  20.0, 0.0 ns       mean      17.575 ns, slow          0.304 ns, fast          eco1
-ring_out_data, ring_out_frame (out)   ring_clk  18.0, 0.0 ns       mean      20.195 ns, slow          0.141 ns, fast          eco1
-scan_in[5:0], scan_out[5:0]           rx_clk    2.0, 0.0 ns        mean      3.143 ns, slow           0.116 ns, fast          eco1
-scan_in[6], scan_out[6]               sys_clk   4.0, 0.0 ns        mean      14.377 ns, slow          0.105 ns, fast          eco1
-scan_in[7], scan_out[7]               ring_clk  8.0, 0.0 ns        mean      29.609 ns, slow          0.279 ns, fast          eco1
-====================================  ========  =================  ========  =======================  ======================  =====
+ring_in_data, ring_in_frame (in)      ring_clk  20.0, 0.0 ns       mean      17.492 ns, slow          0.112 ns, fast          release
+ring_out_data, ring_out_frame (out)   ring_clk  18.0, 0.0 ns       mean      20.237 ns, slow          0.125 ns, fast          release
+scan_in[5:0], scan_out[5:0]           rx_clk    2.0, 0.0 ns        mean      3.389 ns, slow           0.158 ns, fast          release
+scan_in[6], scan_out[6]               sys_clk   4.0, 0.0 ns        mean      14.513 ns, slow          0.145 ns, fast          release
+scan_in[7], scan_out[7]               ring_clk  8.0, 0.0 ns        mean      29.564 ns, slow          0.332 ns, fast          release
+====================================  ========  =================  ========  =======================  ======================  =======
 
 An input budget is the latest and earliest arrival of the data after the
 clock edge outside, and an output budget is the time that the receiver
@@ -228,9 +237,9 @@ rx_clk      third rx_clk edge after por_n rises                alignment buffers
                                                                integrator and report writer, one stage each
 ==========  =================================================  ====================================================
 
-The least recovery and removal slacks of run eco1 were 3.078 ns and 0.628 ns
-at slow, 4.629 ns and 0.373 ns at typical, and 5.481 ns and 0.227 ns at
-fast.
+The least recovery and removal slacks of the release run, in func, were
+3.827 ns and 0.576 ns at slow, 5.092 ns and 0.283 ns at typical, and
+5.810 ns and 0.150 ns at fast.
 
 7 Clock stop and restart
 ========================
@@ -238,24 +247,27 @@ fast.
 sys_clk must always run. rx_clk may stop at any time, and ring_clk may stop
 between ring transactions. The behaviour seen at the ports is listed below
 with the limits of the specification and the worst cases of the testbench's
-two rx_stop runs (seeds 1 and 2) in run eco1's sign-off, on random-phase
-stops of rx_clk.
+two rx_stop runs (seeds 1 and 2) in the release run's sign-off, on
+random-phase stops of rx_clk. Sign-off's gate-level simulation of the same
+runs, on the synthesized and the final netlist, gave the same figures.
 
-=================================================  ===============  =======================  =====
+=================================================  ===============  =======================  =======
 Event at the ports                                 Limit            Measured                 Run
-=================================================  ===============  =======================  =====
-pnt_rx_lost rises after the last rx_clk edge       200 ns           135 and 141 ns           eco1
-pnt_rx_lost falls after rx_clk returns             none             105 and 106 ns           eco1
-valid soft words after rx_clk returns              32 cycles        19 and 26 cycles         eco1
-register writes or reports lost                    none             none                     eco1
-=================================================  ===============  =======================  =====
+=================================================  ===============  =======================  =======
+pnt_rx_lost rises after the last rx_clk edge       200 ns           135 and 141 ns           release
+pnt_rx_lost falls after rx_clk returns             none             106 and 105 ns           release
+valid soft words after rx_clk returns              32 cycles        24 and 26 cycles         release
+register writes or reports lost                    none             none                     release
+=================================================  ===============  =======================  =======
 
 dec_soft_valid falls at a restart and rises again with the first word made
 of fresh samples. The interval that a stop cuts is reported with its
 interrupted flag, and a register written while rx_clk is stopped takes
 effect when it returns. Idle, entered by clearing RX_CTRL.ENABLE, drops
 dec_soft_valid before the lane, combiner and integrator clocks stop.
-Nepheline-QTR interface, section 6, gives the details.
+Nepheline-QTR interface, section 6, gives the details. The stop and restart
+campaign over every scenario, on the RTL and on the release run's final
+netlist, is given in Nepheline-QTR measurements, section 6.4.
 
 8 Scan
 ======
@@ -267,17 +279,17 @@ directly, the restart request is held inactive, and the clock gates pass
 the clock while scan_en is 1. The reset synchronizers and reset stage
 registers are not on a chain. In func, scan_en and scan_mode must be 0.
 
-The chains measured by scripts/scan_shift.sh on run eco1's database, each
-shifting intact after exactly its length, are listed below.
+The chains measured by scripts/scan_shift.sh on the release run's
+database, each shifting intact after exactly its length, are listed below.
 
-=========  ==========  ==============  =====
+=========  ==========  ==============  =======
 Chains     Clock       Flip-flops      Run
-=========  ==========  ==============  =====
-0          rx_clk      789             eco1
-1 to 5     rx_clk      790 each        eco1
-6          sys_clk     436             eco1
-7          ring_clk    91              eco1
-=========  ==========  ==============  =====
+=========  ==========  ==============  =======
+0 to 4     rx_clk      771 each        release
+5          rx_clk      772             release
+6          sys_clk     436             release
+7          ring_clk    91              release
+=========  ==========  ==============  =======
 
 9 Power
 =======
@@ -289,18 +301,19 @@ The block has one supply, VDD, and ground, VSS. Both are vertical
 TopMetal1 straps that run the full height of the block and are its supply
 pins. Inside, the straps feed the Metal1 followpin rails through via
 stacks, and horizontal Metal5 straps over each SRAM feed the SRAMs' Metal4
-bars. Signals use Metal1 to Metal5. The grid of run eco1 is listed below.
+bars. Signals use Metal1 to Metal5. The grid of the release run is listed
+below.
 
-===================  ==================================================  =====
+===================  ==================================================  =======
 Item                 Value                                               Run
-===================  ==================================================  =====
-die                  2049.12 x 1462.86 um                                eco1
-TopMetal1 straps     27 VDD and 27 VSS, 2.2 um wide, 75.6 um pitch,      eco1
+===================  ==================================================  =======
+die                  2049.12 x 1462.86 um                                release
+TopMetal1 straps     27 VDD and 27 VSS, 2.2 um wide, 75.6 um pitch,      release
                      VDD from x = 60.38 um, VSS from x = 22.58 um
-Metal5 core straps   2.0 um wide, 75.6 um pitch, joined to TopMetal1     eco1
-Metal5 SRAM straps   a pair every 20 um over each SRAM                   eco1
-Metal1 rails         0.44 um followpins                                  eco1
-===================  ==================================================  =====
+Metal5 core straps   2.0 um wide, 75.6 um pitch, joined to TopMetal1     release
+Metal5 SRAM straps   a pair every 20 um over each SRAM                   release
+Metal1 rails         0.44 um followpins                                  release
+===================  ==================================================  =======
 
 9.2 IR drop
 -----------
@@ -309,17 +322,17 @@ The specification limits the static IR drop to 2.5% on each rail, which is
 30 mV at 1.20 V. In a hierarchy the drops of the levels add, so the block
 takes a share of that limit and the chip grid gets the rest. Sign-off
 measured the block's drop at the typical corner and the workload's
-full-load power (157.8 mW with the SRAMs), fed ideally along the whole
+full-load power (156.0 mW with the SRAMs), fed ideally along the whole
 length of every TopMetal1 strap. The chip grid must therefore contact every
 strap along its length, and deliver the supply to the straps within the
 remainder below.
 
-=====  ==================  ==============  ======================  =====
+=====  ==================  ==============  ======================  =======
 Rail   Block drop          Share of limit  Left to the chip grid   Run
-=====  ==================  ==============  ======================  =====
-VDD    3.30 mV (0.275%)    11.0%           26.7 mV                 eco1
-VSS    2.23 mV (0.185%)    7.4%            27.8 mV                 eco1
-=====  ==================  ==============  ======================  =====
+=====  ==================  ==============  ======================  =======
+VDD    2.56 mV (0.213%)    8.5%            27.4 mV                 release
+VSS    1.94 mV (0.161%)    6.5%            28.1 mV                 release
+=====  ==================  ==============  ======================  =======
 
 9.3 Idle power
 --------------
@@ -343,25 +356,26 @@ sign-off's standard-cell figure, and each group to sign-off's own figure
 for it, within 0.1% of the total, or the script fails. The sums use
 sign-off's own instance figures, so only rounding can differ.
 
-The idle window of run eco1 is split below (``scripts/idle_power.sh eco``,
-6.602 mW against 101.233 mW at full load, 6.52%).
+The idle window of the release run is split below (``scripts/idle_power.sh
+eco``, 6.040 mW against 99.443 mW at full load, 6.07%).
 
-===================================================  ==========  ==========  ========  ==========  ======  =====
+===================================================  ==========  ==========  ========  ==========  ======  =======
 Part of the idle figure                              Clock tree  Registers   Logic     Total       Share   Run
-===================================================  ==========  ==========  ========  ==========  ======  =====
-rx_clk, ahead of every clock gate (97 tree cells,    2.837 mW    0.874 mW              3.711 mW    56.2%   eco1
+===================================================  ==========  ==========  ========  ==========  ======  =======
+rx_clk, ahead of every clock gate (86 tree cells,    2.152 mW    0.874 mW              3.026 mW    50.1%   release
 139 registers)
-rx_clk, behind the four lane gates                   0.008 mW    0.531 mW              0.539 mW    8.2%    eco1
-rx_clk, behind the combiner gate                     0.003 mW    0.012 mW              0.015 mW    0.2%    eco1
-rx_clk, behind the integrator gate                   0.002 mW    0.001 mW              0.003 mW    0.0%    eco1
-rx_clk, logic                                                                0.008 mW  0.008 mW    0.1%    eco1
-sys_clk (ungated tree, 458 registers, logic)         1.108 mW    1.018 mW    0.002 mW  2.129 mW    32.2%   eco1
-ring_clk (stopped in the window)                     0.000 mW    0.000 mW    0.000 mW  0.000 mW    0.0%    eco1
-logic reached from input ports only                                          0.196 mW  0.196 mW    3.0%    eco1
-total                                                3.959 mW    2.437 mW    0.206 mW  6.602 mW    100%    eco1
-===================================================  ==========  ==========  ========  ==========  ======  =====
+rx_clk, behind the four lane gates                   0.008 mW    0.532 mW              0.540 mW    8.9%    release
+rx_clk, behind the combiner gate                     0.002 mW    0.012 mW              0.014 mW    0.2%    release
+rx_clk, behind the integrator gate                   0.002 mW    0.003 mW              0.005 mW    0.1%    release
+rx_clk, logic                                                                0.011 mW  0.011 mW    0.2%    release
+sys_clk (ungated tree, 458 registers, logic)         1.238 mW    1.018 mW    0.002 mW  2.258 mW    37.4%   release
+ring_clk (stopped in the window)                     0.000 mW    0.000 mW    0.000 mW  0.000 mW    0.0%    release
+logic reached from input ports only                                          0.183 mW  0.183 mW    3.0%    release
+total                                                3.404 mW    2.439 mW    0.197 mW  6.040 mW    100%    release
+===================================================  ==========  ==========  ========  ==========  ======  =======
 
 The clock gates leave the rx trunk ahead of them running, and its buffers
-are most of the idle figure. Behind the closed lane gates, the ADC capture
-registers still draw internal power, because adc_data keeps changing in
-idle. The always-running sys domain is a third of the figure.
+and the registers ahead of the gates are half of the idle figure. Behind
+the closed lane gates, the ADC capture registers still draw internal power,
+because adc_data keeps changing in idle. The always-running sys domain is
+over a third of the figure.

@@ -240,11 +240,12 @@ limit, when the rx domain leaves a reset held over the stop and takes a
 configuration and ENABLE on its return. The rx domain is idle after por_n,
 so the reset_sys and reset_ring stops have no restart to time.
 
-The same campaign with seeds 1 to 3 on the final netlist of the variant eco
-(build/flow/results/ihp-sg13g2/qtr/eco/6_final.v, SHA-256 beginning
-dd0c6f6f), run by ``scripts/campaign.py --seeds 3 --netlist FILE``, passed
-its 33 runs (378 stops, 36 pauses). Its worst flag time is 139.5 ns, and its
-worst restarts are 26, 30 and 32 cycles in traffic, idle_entry and reset_rx.
+The same campaign with seeds 1 to 3 on the final netlist of the two-pass
+ECO (variant eco4, 6_final.v with SHA-256 beginning 53cd8de5, the same file
+as run release's), run by ``scripts/campaign.py --seeds 3 --netlist FILE``,
+passed its 33 runs (378 stops, 36 pauses). Its worst flag time is 139.5 ns,
+and its worst restarts are 26, 30 and 32 cycles in traffic, idle_entry and
+reset_rx.
 
 The run ``+test=campaign +seed=9 +stops=11`` in design.json takes one stop
 of each scenario into CI, and with it into sign-off's bench, gatesim,

@@ -38,7 +38,7 @@ edges. Timing across a hierarchy therefore does not arise.
 
 The RTL was frozen at commit 36ac360. A later change of the RTL needs a
 reason from a report, a review or a failing test, and names it. One change
-has been made since. The sign-off of run eco (commit 7727110) read setup
+has been made since. The sign-off of run eco1 (commit 7727110) read setup
 at the slow corner 0.058 ns short on the combiner's four-input quadrant sum
 (u_combiner.quadrant_term to u_combiner.symbol_sum), so the combiner now
 reduces the eight products of a symbol to a sum and a carry word in stage 5

@@ -23,19 +23,29 @@ run5     eff1da1   GDS        +0.292            -0.020 (2)       1.194 ns       
 run6     (1)       GDS        +0.313            +0.024           1.279 ns        0           0, not run    not measured
 run7     0f6f75a   GDS        +0.281            +0.018           0.939 ns        0           0, not run    not measured
 eco      5f51c1a   ECO, GDS   +0.374            +0.036           0.750 ns        (ECO)       0, 0          862,495, 57.2%
+eco2     (2)       ECO, GDS   +0.374            +0.058           0.444 ns        (ECO)       not run       not measured
+eco4     (2)       ECO, GDS   +0.374            +0.057           0.444 ns        (ECO)       0, 0          863,404, 57.2%
+release  3029f11   ECO, GDS   +0.374            +0.057           0.444 ns        (ECO)       0, 0          863,404, 57.2%
 =======  ========  =========  ================  ===============  ==============  ==========  ============  ======================
 
 (1) run6 is run5 with the dummy loads moved beside their drivers, the change
 that commit 0f6f75a keeps; its leaf-only buffer move is run7.
+
+(2) eco2 and eco4 are the two-pass ECO on run7 in the working checkout while
+its first pass was written (runs/eco4.rst); commit 3029f11 holds the scripts
+of eco4. eco2's parasitics check failed on 31 misnamed nets, so its figures
+rest on partial parasitics. release is ``make signoff`` at 3029f11 in a clean
+checkout (runs/release.rst).
 
 Setup is sign-off's at the slow corner in func and hold the worst corner's,
 with the number of failing endpoints; rx skew is scripts/clock_report.tcl on
 sign-off's extraction. run4 to run7 were judged with ``--only`` on the timing
 and layout checks their records name. The die is the frozen outline,
 2049.12 x 1462.86 um, from run3 on. The records are base.rst, run3.rst,
-eco1.rst, run4.rst, run5.rst (run5 and run6), run7.rst and eco.rst, with
-pictures in the run's folder (congestion maps for run4, run5 and run7).
+eco1.rst, run4.rst, run5.rst (run5 and run6), run7.rst, eco.rst, eco4.rst
+(eco2 to eco4) and release.rst, with pictures in the run's folder (congestion
+maps for run4, run5 and run7).
 correlation.rst compares the flow's parasitics with sign-off's extraction, and
 campaign.rst records the stop and restart campaign and the mutants it
-answers. runs/signoff.csv holds the figures of the recorded sign-off run on
-eco.
+answers. runs/signoff.csv holds the figures of the recorded sign-off run of
+release.

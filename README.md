@@ -9,82 +9,74 @@ errors, sum power and quadrant skew to the pointing controller. It is one flat
 level, `qtr`, on IHP SG13G2 with ten two-port SRAMs, at 137.5 MHz on rx_clk,
 50 MHz on sys_clk and 25 MHz on ring_clk.
 
-![qtr layout, run eco](runs/eco/layout.png)
+![qtr layout, run release](runs/release/layout.png)
 
-**The design is not signed off, and release 1.0 is not named.** The figures
-below come from run eco, the ECO stage (flow/eco.tcl) on the routed database of
-run run7, built and judged by `make signoff` at commit 5f51c1a in a working
-checkout whose results were built from the same commits (not from a clean
-checkout). `signoff run signoff/qtr.toml -D variant=eco` ended in SIGNOFF FAIL
-with 27 checks passed, among them slack in both modes at every corner (setup
-+0.374 ns, hold +0.036 ns), bench, coverage, mutants (26 of 30), gate-level
-simulation, equivalence, crossings, every layout check, DRC (0 markers), LVS,
-power (155.9 mW) and IR drop (0.22%). Electrical failed (SRAM input transitions
-and two SRAM outputs' load), seven clock pins stayed over 150 ps at typical, and
-the record check failed because runs/signoff.csv held the previous run. With the
-pending list brought up to this run and the figures recorded (`signoff run
---record` on the same database), the verdict is SIGNOFF OPEN: 27 passed, open
-clocks and electrical. The project's own rx_clk skew measurement also misses.
-Each open item stands in signoff/pending with its figure, cause and the attempts
-made. `signoff run --release` was not run.
+## Release 1.0
+
+Release 1.0 is commit 3029f11, built and judged by `make signoff` in a clean
+checkout of that commit (run release, runs/release.rst): the flow builds run7
+from the RTL, the two-pass ECO (flow/eco_buffer.tcl, then flow/eco.tcl)
+repairs its routed database into the variant eco, sign-off judges it, and the
+views and the project's own measurements follow from the same database.
+`signoff run signoff/qtr.toml -D variant=eco` ended in **SIGNOFF PASS, 30 checks passed**.
+Its figures were recorded in runs/signoff.csv by a
+recording run on the same database, and `signoff run --release` was run on
+that database at the commit holding the record (runs/release.rst).
 
 ## Targets and results
 
-The requirements' targets against run eco. Timing, power and IR drop are
+The requirements' targets against run release. Timing, power and IR drop are
 sign-off's, with its extraction at each corner (maximum RC at slow, minimum at
 fast). Skew and insertion are scripts/clock_report.tcl on sign-off's extraction.
-The other own figures are from `scripts/measure.sh eco` in the same `make signoff`.
+The other own figures are from `scripts/measure.sh eco` in the same `make signoff`,
+and the stop and restart figures from the campaign (doc/measurements.rst).
 
 | Target | Limit | Result | |
 | --- | --- | --- | --- |
 | rx_clk setup, slow, OCV, func | 7.272 ns, slack >= 0 | +0.374 ns | met |
-| setup, shift (all clocks 40 ns) | slack >= 0 | +4.974 ns | met |
-| hold, every corner, both modes | slack >= 0 | +0.036 ns at fast, +0.154 ns at slow | met |
-| rx_clk skew over all sinks | 0.5 ns | 0.750 ns slow, 0.531 ns typical, 0.413 ns fast, 4,690 sinks | open |
-| sys_clk and ring_clk skew | 0.8 ns | 0.384 ns (460 sinks), 0.262 ns (95 sinks), slow | met |
-| insertion, every domain | 3.0 ns | 2.64, 1.33 and 0.76 ns at slow | met |
-| clock-pin slew, typical | 150 ps | 378 ps on 7 of 5,205 pins | open |
-| SRAM pin transition and load | Liberty limits | 9 inputs over at slow (1.01 ns against 0.595 ns), 2 outputs over 64 fF | open |
+| setup, shift (all clocks 40 ns) | slack >= 0 | +4.852 ns | met |
+| hold, every corner, both modes | slack >= 0 | +0.057 ns at fast, +0.168 ns at slow | met |
+| rx_clk skew over all sinks | 0.5 ns | 0.444 ns slow, 0.342 ns typical, 0.288 ns fast, 4,690 sinks | met |
+| sys_clk and ring_clk skew | 0.8 ns | 0.377 ns (460 sinks), 0.262 ns (95 sinks), slow | met |
+| insertion, every domain | 3.0 ns | 2.44, 1.33 and 0.76 ns at slow | met |
+| clock-pin slew, typical | 150 ps | 105.7 ps worst, 0 of 5,205 pins over | met |
+| SRAM pin transition and load | Liberty limits | no pin over at any corner | met |
 | throughput | 550 Msymbol/s | 4 symbols a cycle, 550 Msymbol/s | met |
 | ADC pins to soft output | 12 cycles | 8 cycles | met |
-| stopped rx_clk flagged | 200 ns | worst 140.0 ns over 2,521 random-phase stops (campaign, RTL) | met |
+| stopped rx_clk flagged | 200 ns | worst 140.0 ns over 2,521 random-phase stops (campaign, RTL); 139.5 ns over 378 stops on the final netlist | met |
 | running again after rx_clk returns | 32 cycles | worst 32 cycles (stop over a por_n pulse), 29 otherwise | met |
 | no write or report lost | none | none (campaign and eleven bench runs, RTL and netlists) | met |
-| idle power, standard cells | 15% of full load | 6.13% (6.09 of 99.32 mW); half of it the rx tree and registers ahead of the gates, 37% sys_clk | met |
-| static IR drop per rail | 2.5% | 0.22% VDD (2.6 mV), 0.16% VSS | met |
+| idle power, standard cells | 15% of full load | 6.07% (6.04 of 99.44 mW); half of it the rx tree and registers ahead of the gates, 37% sys_clk | met |
+| static IR drop per rail | 2.5% | 0.21% VDD (2.6 mV), 0.16% VSS | met |
 | starting utilization, aspect | 53%, 1.4:1 | 52.68%, 2049.12 x 1462.86 um die (frozen outline) | met |
 | signal and grid layers | Metal1-5, Metal5 and TopMetal1 | Metal2-5 routed; Metal1 rails, Metal5 and TopMetal1 straps | met |
 | size | about 33,000 cells | 41,682 logic cells at K = 6 (plan corrected to about 42,000) | over |
 | DRC, LVS | no marker | 0 markers (main rules), LVS clean | met |
 | scan chains | 8, by domain | 8 chains shift intact (771 x 5 and 772 rx, 436 sys, 91 ring) | met |
 
-The flow's own final stage already met setup and hold in both modes at every
-corner before the ECO (run7: +0.281 ns and +0.018 ns on sign-off's
-extraction). The ECO repaired hold margin and trimmed two delay buffers of the
-rx tree on the extracted tree. The runs that led here, failed ones included,
-are in runs/README.rst. The flow now estimates wires per corner as sign-off
-extracts them (runs/correlation.rst), the combiner reduces its products by
-carry-save before the symbol sum (the only RTL change since the freeze, for the
-setup miss of the previous release candidate), and the core grid has Metal5
-straps.
+The flow's own final stage met setup and hold in both modes at every corner
+before the ECO (run7: +0.281 ns and +0.018 ns on sign-off's extraction). The
+ECO's first pass puts a buffer in front of each SRAM pin that the extraction
+shows near its transition or load limit, splits the clock nets whose far loads
+saw a slow transition, and delays registers that the tree builder hung on upper
+tree nets. Its second pass, on a new extraction, trims the rx tree's delay
+chains and repairs the rest (runs/eco4.rst). The runs that led here, failed
+ones included, are in runs/README.rst. The flow estimates wires per corner as
+sign-off extracts them (runs/correlation.rst), the combiner reduces its
+products by carry-save before the symbol sum (the only RTL change since the
+freeze), and the core grid has Metal5 straps.
 
-Open, each in signoff/pending:
+Open and not run:
 
-- SRAM input transitions at slow and typical, and two SRAM read-data outputs
-  over 64 fF. Hold cells and repair buffers drive these pins from 40 um or more
-  outside the pin-edge halo, and OpenROAD's repair_design does not repair a load
-  pin's transition limit. An ECO stage that moved and strengthened the drivers
-  was tried and withdrawn (runs/eco.rst).
-- Seven clock pins over 150 ps at typical and the rx_clk skew at slow and
-  typical. The combiner's subtree serves registers on both sides of the middle
-  SRAM row. Four changes to the tree are compared in runs/run4.rst, run5.rst
-  and run7.rst; none met slew, skew and insertion together.
-- The kit's extra DRC rules were not run (over an hour on one core at this die
-  size); the main rules pass.
+- The kit's extra DRC rules were not run: sign-off leaves them out above 10,000
+  cells. The main rules pass.
 - The requirements' 33,000 cells were an estimate. K is at its lowest accepted
   value, and the specification plans about 42,000 logic cells.
 - Restart after a stop that spans a por_n pulse takes exactly the 32-cycle
   limit, with no margin.
+- Mutants: 26 of 30 are caught (the limit's count). The four survivors change
+  no output; one of them, a lane clock gate's test enable stuck at 1, would
+  show only in idle power.
 
 ## Building and testing
 
@@ -100,7 +92,7 @@ line `N passed, N failed`. Other targets:
 | Target | Builds |
 | --- | --- |
 | `make place`, `cts`, `grt`, `route`, `final`, `gds` | the flow to that stage, in `build/flow` (`VARIANT=name` keeps results apart) |
-| `make eco` | the ECO on the routed database of `ECO_FROM` (run7), into the variant `eco` |
+| `make eco` | the two ECO passes on the routed database of `ECO_FROM` (run7), into the variant `eco` (`ECO_VARIANT`) |
 | `make views` | GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF and both modes' SDC in `build/views`, from sign-off's extraction (`SPEF_DIR`) |
 | `make check-views` | scripts/check_views.py: the views agree with each other and with sign-off's port slack |
 | `make signoff` | the flow, the ECO, the whole `signoff run`, the views of `eco` and their check, and `scripts/measure.sh` |
