@@ -102,4 +102,18 @@ database wrote runs/signoff.csv (SIGNOFF PASS, 29 passed, record not
 compared), and the file was committed. A run with both --release and --record
 is refused, because a release compares its figures with the record.
 
-@RELEASE@
+The release bars were then applied to the same database in the clone, brought
+to commit ecc8314 (the record, with no change to any design or flow input):
+
+.. code-block:: text
+
+   signoff run signoff/qtr.toml -j 12 -D variant=eco --release --out build/signoff/qtr-release
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  clocks       22 of 22 items passed
+   PASS  drc          3 of 3 items passed
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       26 of 26 items passed
+   SIGNOFF PASS qtr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+It took 14 minutes. Nothing was open.

@@ -14,14 +14,15 @@ level, `qtr`, on IHP SG13G2 with ten two-port SRAMs, at 137.5 MHz on rx_clk,
 ## Release 1.0
 
 Release 1.0 is commit 3029f11, built and judged by `make signoff` in a clean
-checkout of that commit (run release, runs/release.rst): the flow builds run7
+checkout of that commit (run release, runs/release.rst). The flow builds run7
 from the RTL, the two-pass ECO (flow/eco_buffer.tcl, then flow/eco.tcl)
 repairs its routed database into the variant eco, sign-off judges it, and the
 views and the project's own measurements follow from the same database.
-`signoff run signoff/qtr.toml -D variant=eco` ended in **SIGNOFF PASS, 30 checks passed**.
-Its figures were recorded in runs/signoff.csv by a
-recording run on the same database, and `signoff run --release` was run on
-that database at the commit holding the record (runs/release.rst).
+`signoff run signoff/qtr.toml -D variant=eco` ended in **SIGNOFF PASS** with
+30 checks passed. A recording run on the same database wrote runs/signoff.csv
+(commit ecc8314), and `signoff run --release` on that database at ecc8314
+also ended in **SIGNOFF PASS** with 30 checks passed and nothing open. The
+design is signed off, and signoff/pending is empty.
 
 ## Targets and results
 
@@ -74,9 +75,9 @@ Open and not run:
   value, and the specification plans about 42,000 logic cells.
 - Restart after a stop that spans a por_n pulse takes exactly the 32-cycle
   limit, with no margin.
-- Mutants: 26 of 30 are caught (the limit's count). The four survivors change
-  no output; one of them, a lane clock gate's test enable stuck at 1, would
-  show only in idle power.
+- Mutants: 26 of 30 are caught (86.7%, against at least 85%). The four
+  survivors change no output. One of them, a lane clock gate's test enable
+  stuck at 1, would show only in idle power.
 
 ## Building and testing
 
