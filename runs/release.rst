@@ -117,3 +117,30 @@ to commit ecc8314 (the record, with no change to any design or flow input):
    SIGNOFF PASS qtr: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 It took 14 minutes. Nothing was open.
+
+4 Antennas under a stricter deck
+================================
+
+Sign-off's antenna and DRC checks pass, but the kit's antenna deck counts a
+driver that only a higher metal joins as protection. The deck was also run on
+the release GDS with that credit taken away and only a diode of over
+0.16 um2 on the net accepted (KLayout, one core, 13 minutes). It reported five
+gates over the ratio of 200, each on two gate polygons and on every layer from
+Metal3 up, listed below.
+
+=====================================================  =================  ======================
+Gate (point of the gate polygon, um)                   Cumulative ratio   Wires
+=====================================================  =================  ======================
+inside g_lane[1] u_sram_low (422.96, 635.99)           239.0              Metal2 84.8, Metal3 153
+inside g_lane[0] u_sram_high (1105.68, 132.04)         210.3
+inside g_lane[1] u_sram_high (1094.96, 598.15)         205.5
+input buffer input6638 (179.10, 319.99)                200.2              Metal3 198.6
+input buffer input6710 (179.10, 251.95)                200.2
+=====================================================  =================  ======================
+
+The three SRAM gates sit on input nets that have no antenna diode beside the
+macro's pin (two-pin nets from the driver to the pin). A diode beside each
+such pin, placed in the ECO's first pass, is the expected fix, and it was
+not made for this release. The sign-off command's notes on this stricter
+reading let a ratio of up to 220 stand, so the 239 inside g_lane[1]
+u_sram_low is open and the other four lie within that allowance.

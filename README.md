@@ -69,6 +69,13 @@ freeze), and the core grid has Metal5 straps.
 
 Open and not run:
 
+- A stricter copy of the kit's antenna deck, which gives no credit to a driver
+  that only a higher metal joins, finds three gates inside SRAMs at cumulative
+  ratios of 239, 210 and 206 against 200, on input nets with no diode beside
+  the macro's pin, and two input buffers at 200.2 (runs/release.rst, section
+  4). Up to 220 may stand under this reading, so the 239 is open. Sign-off's
+  antenna and DRC checks pass. A diode beside each such SRAM pin in the ECO's
+  first pass is the next step.
 - The kit's extra DRC rules were not run: sign-off leaves them out above 10,000
   cells. The main rules pass.
 - The requirements' 33,000 cells were an estimate. K is at its lowest accepted
