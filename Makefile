@@ -81,6 +81,12 @@ gds: final
 check-floorplan: place
 	openroad -no_init -exit scripts/check_floorplan.tcl
 
+# The same check on ECO 1.1's routed database, with the spare cells counted by region
+.PHONY: check-spares
+check-spares:
+	QTR_SPARES=1 QTR_FLOORPLAN_DB=$(R11_DIR)/2_floorplan.odb \
+	  QTR_PLACED_DB=$(R11_DIR)/6_final.odb openroad -no_init -exit scripts/check_floorplan.tcl
+
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
@@ -100,9 +106,9 @@ model-test:
 # ---------------------------------------------------------------------------
 .PHONY: views signoff
 
-# The variant eco comes from the ECO stage, every other one from the flow. The timing views
+# The variants eco and r11 come from the ECO stages, every other one from the flow. The timing views
 # take sign-off's extraction of each corner (SPEF_DIR), so they follow its parasitics step.
-views: $(if $(filter eco,$(VARIANT)),eco,gds)
+views: $(if $(filter eco,$(VARIANT)),eco,$(if $(filter r11,$(VARIANT)),eco-r11,gds))
 	@set -e; \
 	views=$(or $(VIEWS_DIR),build/views/$(VARIANT)); \
 	spef=$(or $(SPEF_DIR),build/signoff/qtr-$(VARIANT)/parasitics); \
@@ -125,16 +131,22 @@ check-views:
 	$${PYTHON_EXE:-python3} scripts/check_views.py $(or $(VIEWS_DIR),build/views/$(VARIANT)) \
 	  $(or $(SIGNOFF_DIR),build/signoff/qtr-$(VARIANT))
 
-# The whole sign-off and the project's own measurements of the ECO's result, from a
-# clean checkout: the flow builds ECO_FROM, the ECO repairs it into the variant eco,
-# and the views follow sign-off's extraction. A failing sign-off stops nothing after it.
+# The whole sign-off and the project's own measurements of release 1.0 and of ECO 1.1,
+# from a clean checkout: the flow builds ECO_FROM, the ECO repairs it into the variant
+# eco (release 1.0), ECO 1.1 adds its cells into the variant r11, and the views follow
+# sign-off's extraction of each. A failing sign-off stops nothing after it.
 SIGNOFF_JOBS ?= 12
 
-signoff: eco
+signoff: eco-r11
 	-signoff run signoff/qtr.toml -j $(SIGNOFF_JOBS) -D variant=eco --out build/signoff/qtr-eco
 	$(MAKE) --no-print-directory views VARIANT=eco
 	$(MAKE) --no-print-directory check-views VARIANT=eco
-	scripts/measure.sh eco
+	-scripts/measure.sh eco
+	-signoff run signoff/qtr_r11.toml -j $(SIGNOFF_JOBS) -D variant=r11 --out build/signoff/qtr-r11
+	$(MAKE) --no-print-directory views VARIANT=r11
+	$(MAKE) --no-print-directory check-views VARIANT=r11
+	$(MAKE) --no-print-directory check-spares
+	scripts/measure.sh r11
 
 # ---------------------------------------------------------------------------
 # ECO on the routed database of ECO_FROM, into the variant eco
@@ -169,6 +181,46 @@ eco:
 	    NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds && \
 	  echo $$hash > $(WORK)/stamps/$(ECO_VARIANT).hash; \
 	fi
+
+# ---------------------------------------------------------------------------
+# ECO 1.1 on release 1.0's database (variant eco), into the variant r11 (R11_VARIANT)
+# ---------------------------------------------------------------------------
+R11_VARIANT ?= r11
+R11_DIR    := $(WORK)/results/ihp-sg13g2/qtr/$(R11_VARIANT)
+R11_INPUTS := flow/eco_r11.tcl flow/eco_cells.tcl flow/spares.tcl flow/eco_extract.tcl flow/eco_load.tcl \
+              flow/eco_hold.tcl flow/eco_route.tcl flow/eco_drc.tcl flow/config.mk
+R11_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
+          NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(R11_VARIANT)
+.PHONY: eco-r11
+
+eco-r11: eco
+	@hash=$$( { cat $(WORK)/stamps/$(ECO_VARIANT).hash; sha256sum $(R11_INPUTS); } | sha256sum | cut -d ' ' -f 1 ); \
+	if [ -f $(R11_DIR)/6_final.gds ] && [ "$$hash" = "$$(cat $(WORK)/stamps/$(R11_VARIANT).hash 2>/dev/null)" ]; then \
+	  echo "eco-r11: inputs unchanged, $(R11_DIR)/6_final.gds kept"; \
+	else \
+	  rm -rf $(R11_DIR) $(WORK)/stamps/$(R11_VARIANT).hash && mkdir -p $(R11_DIR) && \
+	  for file in 1_2_yosys.v 2_floorplan.odb 5_route.sdc 6_final.odb 6_final.sdc; do \
+	    cp $(ECO_DIR)/$$file $(R11_DIR)/ || exit 1; \
+	  done && \
+	  $(R11_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_r11.tcl RUN_LOG_NAME_STEM=6_0_r11 && \
+	  QTR_ECO_DB=6_1_fill.odb QTR_ECO_SPEF=6_0_r11_nominal.spef $(R11_RUN) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_r11_extract && \
+	  $(R11_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_r11_hold && \
+	  $(R11_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_drc.tcl RUN_LOG_NAME_STEM=6_0_r11_drc && \
+	  $(R11_RUN) do-6_final.sdc do-6_report do-gds && \
+	  echo $$hash > $(WORK)/stamps/$(R11_VARIANT).hash; \
+	fi
+
+# ---------------------------------------------------------------------------
+# Antennas under the stricter deck, outside CI
+# ---------------------------------------------------------------------------
+ANTENNA_GDS   ?= $(R11_DIR)/6_final.gds
+ANTENNA_RATIO ?= 200
+ANTENNA_OUT   ?= build/antenna/strict
+.PHONY: antenna-strict
+
+antenna-strict:
+	scripts/antenna_strict.sh $(ANTENNA_GDS) $(ANTENNA_RATIO) $(ANTENNA_OUT)
 
 # ---------------------------------------------------------------------------
 # Stop and restart campaign, outside CI

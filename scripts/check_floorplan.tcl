@@ -12,6 +12,7 @@ set floorplan [expr {[info exists ::env(QTR_FLOORPLAN_DB)] ? $::env(QTR_FLOORPLA
 set placed    [expr {[info exists ::env(QTR_PLACED_DB)] ? $::env(QTR_PLACED_DB) : "$results/3_place.odb"}]
 
 source [file join [file dirname [info script]] scan_trace.tcl]
+source [file join [file dirname [info script]] .. flow spares.tcl]
 
 set failures {}
 set passes   0
@@ -329,13 +330,17 @@ proc check {} {
   }
   expect {$chains == 8} "8 chains stitched ($chains)"
 
+  # Spare flip-flops wait off the chains with their inputs tied
   set missing 0
+  set spare_flops 0
   set synchronizers 0
   set wrong 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set name [$inst getName]
-    if {$master in $scan_masters} {
+    if {$master in $scan_masters && [string match spare_* $name]} {
+      incr spare_flops
+    } elseif {$master in $scan_masters} {
       if {![dict exists $on_chain $name]} {
         incr missing
       }
@@ -350,7 +355,7 @@ proc check {} {
       }
     }
   }
-  expect {$missing == 0} "every scan flip-flop is on a chain ($missing off)"
+  expect {$missing == 0} "every scan flip-flop but the $spare_flops spares is on a chain ($missing off)"
   expect {$wrong == 0} "synchronizer and reset registers are plain, all others scan ($wrong wrong)"
   expect {$synchronizers > 0} "$synchronizers synchronizer and reset registers kept off the chains"
 
@@ -392,9 +397,104 @@ proc check {} {
 }
 
 
+# -------------------------------------------------------------------------
+# Spare cells, by region
+# -------------------------------------------------------------------------
+proc check_spares {} {
+  # QTR_SPARES=1 expects the plan of flow/spares.tcl, otherwise none. Each group
+  # must lie within 100 um of its region's registers, with its inputs tied low
+  # and its outputs open.
+  set block [load $::placed]
+  set spares_expected [expr {[info exists ::env(QTR_SPARES)] && $::env(QTR_SPARES)}]
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_([a-z0-9]+)_(\d+)_} [$inst getName] -> region group]} {
+      dict lappend found $region $inst
+    }
+  }
+  if {!$spares_expected} {
+    expect {![dict size $found]} "no spare cells ([dict size $found] regions with spares)"
+  } else {
+    set group_size 2
+    foreach {kind master number} $::spare_group_cells {
+      incr group_size $number
+    }
+    set total 0
+    foreach {region domains groups prefixes} $::spare_regions {
+      set cells   [expr {[dict exists $found $region] ? [dict get $found $region] : {}}]
+      set gates   0
+      set flops   0
+      set ties    0
+      set far     0
+      set loose   0
+      set points  [spare_region_points $block $prefixes]
+      foreach inst $cells {
+        set master [[$inst getMaster] getName]
+        if {$master eq $::spare_tie} {
+          incr ties
+          continue
+        }
+        if {$master eq $::spare_flop} {
+          incr flops
+        } else {
+          incr gates
+        }
+        lassign [$inst getLocation] x y
+        set nearest 1e9
+        foreach point $points {
+          set nearest [expr {min($nearest, abs([microns $block $x] - [lindex $point 0]) + abs([microns $block $y] - [lindex $point 1]))}]
+        }
+        if {$nearest > 100.0} {
+          incr far
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+          }
+          if {[$iterm isInputSignal]} {
+            set tied 0
+            if {$net ne "NULL"} {
+              foreach other [$net getITerms] {
+                if {[[[$other getInst] getMaster] getName] eq $::spare_tie} {
+                  set tied 1
+                }
+              }
+            }
+            if {!$tied} {
+              incr loose
+            }
+          } elseif {$net ne "NULL"} {
+            incr loose
+          }
+        }
+        if {![$inst isDoNotTouch]} {
+          incr loose
+        }
+      }
+      set cells_count [expr {$gates + $flops}]
+      incr total $cells_count
+      expect {$cells_count == $groups * $group_size && $flops == 2 * $groups && $far == 0 && $loose == 0} \
+        [format "%-10s %2d spare groups: %3d gates, %2d flip-flops (%s), %2d ties, %d beyond 100 um, %d untied inputs, used outputs or cells not kept" \
+           $region $groups $gates $flops [join [lsort -unique $domains] /] $ties $far $loose]
+    }
+    set named 0
+    dict for {region cells} $found {
+      foreach inst $cells {
+        if {[[$inst getMaster] getName] ne $::spare_tie} {
+          incr named
+        }
+      }
+    }
+    expect {$total == $named} "$total spare cells in the planned regions, $named named as spares"
+  }
+}
+
 if {[catch check message]} {
-  puts "FAIL  check_floorplan could not complete: $message"
-  exit 1
+  fail "check_floorplan could not complete: $message"
+}
+if {[catch check_spares message]} {
+  fail "check_floorplan could not count the spares: $message"
 }
 if {[llength $failures]} {
   puts "check_floorplan: [llength $failures] failed, $passes passed"

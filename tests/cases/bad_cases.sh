@@ -35,6 +35,7 @@ python3 tests/cases/make_bad_split.py "$out/split" || { echo "BAD CASES FAIL: ma
 "${PYTHON_EXE:-python3}" tests/cases/make_bad_views.py "$out/views" || { echo "BAD CASES FAIL: make_bad_views"; exit 1; }
 views=$out/views
 python3 tests/cases/make_bad_campaign.py "$out/campaign" || { echo "BAD CASES FAIL: make_bad_campaign"; exit 1; }
+python3 tests/cases/make_bad_antenna.py "$out/antenna" || { echo "BAD CASES FAIL: make_bad_antenna"; exit 1; }
 
 # Cases
 expect_fail clock_skew "FAIL  rx_clk at slow: skew" \
@@ -59,6 +60,13 @@ expect_fail campaign_flag "CAMPAIGN FAIL: flag 250.0 ns" \
   python3 -c 'import sys; sys.path.insert(0, "scripts"); import campaign; errors = campaign.read_run("traffic", sys.argv[1], None)["errors"]; sys.exit("CAMPAIGN FAIL: " + "; ".join(errors) if errors else 0)' "$out/campaign/late_flag.log"
 expect_fail campaign_restart "CAMPAIGN FAIL: running 40 cycles" \
   python3 -c 'import sys; sys.path.insert(0, "scripts"); import campaign; errors = campaign.read_run("traffic", sys.argv[1], None)["errors"]; sys.exit("CAMPAIGN FAIL: " + "; ".join(errors) if errors else 0)' "$out/campaign/late_restart.log"
+expect_fail spares "FAIL  lane0 .*2 untied inputs, used outputs or cells not kept" \
+  env QTR_SPARES=1 QTR_FLOORPLAN_DB="$out/bad_layout.odb" QTR_PLACED_DB="$out/bad_layout.odb" \
+  openroad -no_init -exit scripts/check_floorplan.tcl
+expect_fail antenna_over "ANTENNA FAIL: 1 gate shapes over 200" \
+  python3 scripts/antenna_report.py "$out/antenna/over.lyrdb" 200
+expect_fail antenna_unread "ANTENNA FAIL: Ant.b_Metal3: unread value" \
+  python3 scripts/antenna_report.py "$out/antenna/unread.lyrdb" 200
 
 if [ $missed -ne 0 ]; then
   echo "BAD CASES FAIL: $missed not caught"

@@ -5,8 +5,8 @@
 # Run with QTR_OUT (folder): openroad -no_init -exit tests/cases/make_bad_layout.tcl
 # Writes bad_layout.odb and bad_layout.sdc. Eight scan chains of three flip-flops
 # in a 300 um core: chain 0's clock passes 40 buffers (skew and insertion), one
-# flip-flop of chain 3 is held in reset (scan), and the core is nearly empty
-# (utilization).
+# flip-flop of chain 3 is held in reset (scan), the core is nearly empty
+# (utilization), and a spare inverter hangs on por_n instead of a tie (spares).
 
 set out      $::env(QTR_OUT)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -43,6 +43,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   lappend lines "  assign scan_out\[$chain\] = $data;"
 }
+lappend lines "  sg13g2_inv_2 spare_lane0_0_inv_0 (.A(por_n));"
 lappend lines "endmodule"
 set file [open $out/bad_layout.v w]
 puts $file [join $lines "\n"]

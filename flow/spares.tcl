@@ -1,0 +1,51 @@
+# ===========================================================================
+# spares.tcl: spare cell plan by region
+# ===========================================================================
+
+# Region, flip-flop domains, groups, register name prefixes
+set ::spare_regions {
+  lane0       {rx rx}     5   {g_lane[0].u_align. u_correlator.g_lane[0].u_slice.}
+  lane1       {rx rx}     5   {g_lane[1].u_align. u_correlator.g_lane[1].u_slice.}
+  lane2       {rx rx}     5   {g_lane[2].u_align. u_correlator.g_lane[2].u_slice.}
+  lane3       {rx rx}     5   {g_lane[3].u_align. u_correlator.g_lane[3].u_slice.}
+  combiner    {rx rx}     12  {u_combiner.}
+  integrator  {rx rx}     9   {u_integrator.}
+  report      {rx sys}    3   {u_report.}
+  regs        {sys sys}   4   {u_regs.}
+  ring        {ring ring} 3   {u_ring_node.}
+  clkrst      {rx sys}    3   {u_clkrst.}
+}
+
+# Gates of one group, besides its two flip-flops
+set ::spare_group_cells {
+  inv    sg13g2_inv_2    2
+  nand2  sg13g2_nand2_2  2
+  nor2   sg13g2_nor2_2   2
+  xor2   sg13g2_xor2_1   1
+  xnor2  sg13g2_xnor2_1  1
+  mux2   sg13g2_mux2_2   1
+  buf    sg13g2_buf_4    1
+}
+set ::spare_flop      sg13g2_sdfrbpq_1
+set ::spare_tie       sg13g2_tielo
+set ::spare_tie_loads 8
+
+# Register places of a region, in microns
+proc spare_region_points {block prefixes} {
+  set dbu [$block getDbUnitsPerMicron]
+  set points {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    foreach prefix $prefixes {
+      if {[string first $prefix $name] == 0} {
+        lassign [$inst getLocation] x y
+        lappend points [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        break
+      }
+    }
+  }
+  return $points
+}
