@@ -31,9 +31,10 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# 864 spare cells and ties, one buffer for each far SRAM input and a few hold cells
 [[goal]]
 figure = "cells_added"
-max = 1200
+max = 1100
 
 [[goal]]
 figure = "nets_rerouted"
