@@ -98,11 +98,21 @@ proc report {} {
   # -------------------------------------------------------------------------
   # Sinks: register clock pins and macro clock pins
   # -------------------------------------------------------------------------
-  set sinks [all_registers -edge_triggered -clock_pins]
+  # Spare flip-flops wait with their clocks tied low, so they are no sinks
+  set block [ord::get_db_block]
+  set sinks {}
+  set tied_flops 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && [tied $net]} {
+      incr tied_flops
+    } else {
+      lappend sinks $pin
+    }
+  }
 
   # The macros' BIST clocks are tied off, so they are no sinks
   set tied_pins 0
-  set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -125,7 +135,7 @@ proc report {} {
   if {![llength $sinks]} {
     error "no register or macro clock pin found"
   }
-  puts "clock_report: [llength $sinks] sinks, $tied_pins tied macro clock pins left out"
+  puts "clock_report: [llength $sinks] sinks, $tied_pins tied macro clock pins and $tied_flops tied flip-flop clocks left out"
 
   # -------------------------------------------------------------------------
   # Latency of each sink's rising edge, by domain
