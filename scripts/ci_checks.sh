@@ -36,6 +36,7 @@ signoff_check() {
 
 # Lock, sources and testbench
 check lock_design_bench signoff_check "$out/function.txt" --only lock,design,bench,coverage,mutants -j 8 --out "$out/function"
+check eco_config signoff validate signoff/qtr_r11.toml
 check model python3 model/test_model.py
 check four_state scripts/four_state.sh "$out/four_state"
 
