@@ -19,12 +19,12 @@ global_route -start_incremental
 # ---------------------------------------------------------------------------
 # Antenna diodes
 # ---------------------------------------------------------------------------
-# The kit's deck counts a driver's diffusion only on layers up to the one that
-# joins it to the gate, while the router's check credits it on every layer. An
-# SRAM input also carries up to 85 of ratio in the macro's own Metal2, which
-# its LEF does not show. Each SRAM input whose wires exceed 100 times its gate
-# area gets a diode just outside the pin halo, level with the pin, and each
-# input port net over 150 gets one beside its first gate.
+# Read strictly, the kit's deck credits a driver's diffusion only on the layers
+# that join it to the gate, as the router's check does. The router's check
+# misses the macro's own Metal2 behind each SRAM input, up to 85 of ratio, and
+# an input port has no driver in the block. Each SRAM input whose wires exceed
+# 100 times its gate area gets a diode just outside the pin halo, level with
+# the pin, and each input port net over 150 gets one beside its first gate.
 #
 # An SRAM input whose pins span more than 150 um is driven from far away, and
 # the diode's branch would take its transition over the macro's limit. Such a
