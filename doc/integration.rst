@@ -18,8 +18,17 @@ registers and behaviour are given in Nepheline-QTR interface, and the
 design in Nepheline-QTR specification. This document gives what the views
 do not carry.
 
-Every figure below comes from the release run and is marked release. That
-run is ``make signoff`` at commit 3029f11 in a clean checkout. It builds run7
+Release 1.1 (section 10) is release 1.0 with diodes, buffers, hold cells
+and spare cells added by an ECO that moved no cell and left the clock trees
+as they were. Its views come from the variant r11, and its own figures are
+marked r11. They are from run r11, ``make signoff`` at commit 6344e51 in a
+clean checkout, which judged the result with ``signoff run
+signoff/qtr_r11.toml -D variant=r11`` and ran ``scripts/measure.sh r11``.
+Figures marked release are release 1.0's, and the ECO changes them only by
+the few picoseconds that runs/r11.rst lists.
+
+Release 1.0's figures come from the release run. That run is ``make
+signoff`` at commit 3029f11 in a clean checkout. It builds run7
 from the RTL, repairs run7's routed database with the two-pass ECO of
 runs/eco4.rst into the variant eco, judges the result with ``signoff run
 signoff/qtr.toml -D variant=eco``, writes and checks the views, and runs
@@ -93,7 +102,7 @@ tried on an earlier run (eco1, runs/eco1.rst) and both fell outside. por_n
 is not compared, because it has no port budget but a bound of one rx_clk
 period that ignores clock latency.
 
-The check on the views of the release run, written by
+The check on the views of the release run and of run r11, written by
 scripts/write_views.tcl from sign-off's extraction, is summarized below.
 
 =======  ============  =============================  =======
@@ -102,6 +111,9 @@ Corner   Port checks   Sign-off less view             Run
 slow     663           -0.327 to +0.020 ns            release
 typical  663           -0.192 to +0.019 ns            release
 fast     664           -0.120 to +0.022 ns            release
+slow     663           -0.327 to +0.020 ns            r11
+typical  663           -0.192 to +0.019 ns            r11
+fast     664           -0.120 to +0.025 ns            r11
 =======  ============  =============================  =======
 
 At slow and typical the hold of pnt_report_ready is not compared, because
@@ -332,6 +344,8 @@ Rail   Block drop          Share of limit  Left to the chip grid   Run
 =====  ==================  ==============  ======================  =======
 VDD    2.56 mV (0.213%)    8.5%            27.4 mV                 release
 VSS    1.94 mV (0.161%)    6.5%            28.1 mV                 release
+VDD    2.61 mV (0.218%)    8.7%            27.4 mV                 r11
+VSS    2.38 mV (0.198%)    7.9%            27.6 mV                 r11
 =====  ==================  ==============  ======================  =======
 
 9.3 Idle power
@@ -379,3 +393,102 @@ and the registers ahead of the gates are half of the idle figure. Behind
 the closed lane gates, the ADC capture registers still draw internal power,
 because adc_data keeps changing in idle. The always-running sys domain is
 over a third of the figure.
+
+10 Release 1.1: diodes, SRAM input buffers and spare cells
+==========================================================
+
+Release 1.1 is release 1.0's routed database with cells added by a scripted
+ECO (``make eco-r11``, flow/eco_r11.tcl), judged by signoff/qtr_r11.toml.
+Every cell of release 1.0 keeps its place, size and connections but for the
+SRAM inputs that a new buffer now drives, and the clock trees are unchanged.
+Sign-off's frozen check holds the ECO's database to release 1.0's.
+
+10.1 Antenna diodes and SRAM input buffers
+------------------------------------------
+
+Read strictly, the kit's antenna deck credits a driver's diffusion on a
+metal layer only where that layer, or one below it, joins the driver to the
+gate. The router's check does the same, but it misses the Metal2 inside each
+SRAM behind its input pins, up to 85 of ratio, and an input port has no
+driver in the block. Under this reading, release 1.0 has three SRAM inputs
+and two input buffers over the limit of 200.
+
+The ECO puts an sg13g2_antennanp on each SRAM input net whose wires exceed
+100 times the gate area, just outside the pin halo, level with the pin, and
+on each input port net over 150, beside its first gate. An SRAM input whose
+net spans more than 150 um is driven from far away, and the diode's branch
+took two such pins over the macro's transition limit in a first attempt.
+Such a pin gets an sg13g2_buf_4 at that place instead, and the diode sits on
+the long net ahead of the buffer. The buffer adds about 0.15 ns to paths
+that have over 4.8 ns of setup slack at the slow corner, and only helps hold
+at the SRAM. A hold pass on a fresh extraction then restores the hold
+margin on the few paths whose wires the router moved beside the new nets.
+
+==========================================  ======  =======
+Cells                                       Count   Run
+==========================================  ======  =======
+diodes on SRAM input nets                   204     r11
+of which ahead of a new buffer              183     r11
+diodes on input port nets                   32      r11
+diode from the router's antenna repair      1       r11
+delay cells from the hold pass              4       r11
+==========================================  ======  =======
+
+10.2 Spare cells
+----------------
+
+The spares serve metal-only changes after release. They are placed in
+groups over the registers of each unit, so that a fix finds gates within
+about 100 um. Each group holds the cells below. Inverters, NAND2 and NOR2
+build any small control change. XOR2 and XNOR2 serve the sign and carry
+logic that makes up most of the datapath (7,525 of the netlist's cells are
+XOR2 or XNOR2). The mux selects between two sources, the buf_4 repeats a
+long net, and the two scan flip-flops with reset are the design's own
+register cell, for a missing pipeline stage or a held value.
+
+=====================  ===============  ======
+Cell                   Master           Count
+=====================  ===============  ======
+inverter               sg13g2_inv_2     2
+NAND2                  sg13g2_nand2_2   2
+NOR2                   sg13g2_nor2_2    2
+XOR2                   sg13g2_xor2_1    1
+XNOR2                  sg13g2_xnor2_1   1
+mux                    sg13g2_mux2_2    1
+buffer                 sg13g2_buf_4     1
+scan flip-flop         sg13g2_sdfrbpq_1 2
+=====================  ===============  ======
+
+The groups are shared out by unit size, with at least three in each unit,
+as listed below. The 54 groups hold 648 spare cells, 1.55% of the 41,682
+logic cells, and 216 ties. A group's place is a register of its unit: the
+unit's registers are cut into columns by x, in proportion to the unit's
+width and height, and each column into rows by y.
+
+===================================================  ======  ============  ============
+Region (registers)                                   Groups  Cells         Flip-flops
+===================================================  ======  ============  ============
+lane 0 to 3 (alignment buffer and correlator slice)  5 each  60 each       rx_clk
+combiner                                             12      144           rx_clk
+integrator                                           9       108           rx_clk
+report buffer                                        3       36            rx_clk, sys_clk
+register file                                        4       48            sys_clk
+register ring node                                   3       36            ring_clk
+reset and clock control                              3       36            rx_clk, sys_clk
+===================================================  ======  ============  ============
+
+Every input, clock and reset pin of a spare is tied low by an sg13g2_tielo
+of at most eight loads, and every output is open. The flip-flops are held in
+reset with their clocks tied, and they are on no scan chain. The spares and
+their ties are dont_touch. ``make check-spares`` counts them by region and
+fails on a group missing, a spare more than 100 um from its unit's
+registers, an input not tied, an output in use or a spare not kept.
+
+The spare flip-flops wait off the clock trees. Joining 108 extra sinks now
+would move the release's rx tree, whose skew is 0.44 ns against 0.5 ns at
+the slow corner, and would draw clock power in idle. A change that uses a
+spare flip-flop must connect its clock pin to the nearest leaf net of its
+domain in the same metal change and time the result. Each flip-flop is
+named for its domain (for example spare_regs_1_sys_flop_0), and the frozen
+check excepts the flip-flops by name, because it counts them as new
+registers of the logic and the clock trees.

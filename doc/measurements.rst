@@ -47,7 +47,8 @@ the figures describe the tree as built.
 
 A sink is the clock pin of every edge-triggered register and the A_CLK and
 B_CLK pins of every SRAM. The SRAMs' BIST clock pins are tied off and are
-not sinks. Every sink belongs to the port clock that reaches it, so the
+not sinks, and neither are the spare flip-flops of release 1.1, whose clocks
+are tied low until a metal change uses them. Every sink belongs to the port clock that reaches it, so the
 sinks behind a clock gate count in the domain of the gate's clock. A sink
 that no clock reaches, or that more than one reaches, fails the report.
 
@@ -255,9 +256,9 @@ coverage and mutants checks.
 ============
 
 tests/cases/bad_cases.sh shows that every script fails on a bad input. It
-generates a small placed design (tests/cases/make_bad_layout.tcl) and
-power reports (tests/cases/make_bad_power.py), and expects the failures
-listed below.
+generates a small placed design (tests/cases/make_bad_layout.tcl), power
+reports (tests/cases/make_bad_power.py) and antenna reports
+(tests/cases/make_bad_antenna.py), and expects the failures listed below.
 
 ==========================  ==============================================  ==========================================
 Script                      Bad input                                       Expected line
@@ -273,6 +274,10 @@ check_views.py              a LEF without one port                          FAIL
 check_views.py              a slow arc 1 ns late                            FAIL  timing slow: 2 of 4 port checks
 campaign.py                 a stop flagged 250 ns after the last edge       CAMPAIGN FAIL: flag 250.0 ns
 campaign.py                 a block running 40 cycles after the return      CAMPAIGN FAIL: running 40 cycles
+check_floorplan.tcl         a spare inverter on por_n, not kept, with       FAIL  lane0 ... 2 untied inputs, used
+(QTR_SPARES=1)              no other spare                                  outputs or cells not kept
+antenna_report.py           a gate at a cumulative ratio of 239             ANTENNA FAIL: 1 gate shapes over 200
+antenna_report.py           a ratio that is not a number                    ANTENNA FAIL: Ant.b_Metal3: unread value
 ==========================  ==============================================  ==========================================
 
 8 Hand-off views
@@ -286,3 +291,32 @@ Liberty view's voltage and temperature match its corner. Each port arc must
 predict sign-off's port slack at that corner to within 50 ps above and 50 ps
 plus 5% of the derated delays below, since the views carry no derate and
 model the driver by a lumped load.
+
+9 Antennas under the stricter deck
+==================================
+
+The kit's antenna deck credits a driver's diffusion once any layer of the
+net joins it to the gate. ``make antenna-strict`` runs a stricter copy, in
+which a layer's ratio counts unless diffusion is joined to the gate's piece
+of the net on that layer or below. scripts/antenna_strict.sh makes the copy
+from the kit's deck at run time, in build/, and fails unless its four edits
+all take. KLayout runs it on ANTENNA_GDS (by default the variant r11's GDS)
+with two threads, in about 11 minutes, and scripts/antenna_report.py lists
+each marked gate shape with its worst cumulative ratio. The script fails on
+any gate shape over ANTENNA_RATIO (200), on any marker of another rule and
+on an unread value, and it refuses a ratio under 200, below which the deck
+marks nothing. It runs outside CI.
+
+On release 1.0's GDS (run release) it failed with 10 gate shapes over 200,
+the worst at 239.0. On release 1.1's GDS (run r11) it marks no gate shape.
+
+10 Spare cells
+==============
+
+``make check-spares`` runs scripts/check_floorplan.tcl on the variant r11's
+routed database with QTR_SPARES=1. Besides the floorplan's own checks, it
+counts the spare cells of flow/spares.tcl by region and fails on a region
+without its planned groups, on a spare more than 100 um from its unit's
+registers, on an input that no tie drives, on an output in use and on a
+spare that is not dont_touch. Without QTR_SPARES it expects no spare cell,
+as in CI on the placed design.

@@ -26,6 +26,10 @@ eco      5f51c1a   ECO, GDS   +0.374            +0.036           0.750 ns       
 eco2     (2)       ECO, GDS   +0.374            +0.058           0.444 ns        (ECO)       not run       not measured
 eco4     (2)       ECO, GDS   +0.374            +0.057           0.444 ns        (ECO)       0, 0          863,404, 57.2%
 release  3029f11   ECO, GDS   +0.374            +0.057           0.444 ns        (ECO)       0, 0          863,404, 57.2%
+r11a     (3)       ECO, GDS   +0.373            +0.035           not measured    (ECO)       0, 0          879,680, 57.7%
+r11c     (3)       ECO, GDS   +0.373            +0.045           not measured    (ECO)       0, 0          882,340, 57.8%
+r11d     (3)       ECO, GDS   +0.373            +0.079           0.447 ns        (ECO)       0, 0          882,410, 57.8%
+r11      6344e51   ECO, GDS   +0.373            +0.079           0.447 ns        (ECO)       0, 0          882,410, 57.8%
 =======  ========  =========  ================  ===============  ==============  ==========  ============  ======================
 
 (1) run6 is run5 with the dummy loads moved beside their drivers, the change
@@ -37,15 +41,21 @@ of eco4. eco2's parasitics check failed on 31 misnamed nets, so its figures
 rest on partial parasitics. release is ``make signoff`` at 3029f11 in a clean
 checkout (runs/release.rst).
 
+(3) r11a, r11c and r11d are ECO 1.1 on release 1.0's database in the working
+checkout while its scripts were written (runs/r11.rst): r11a failed
+electrical, grid, IR and frozen, r11c and r11d passed every check but the
+record. r11 is ``make signoff`` at 6344e51 in a clean checkout, release 1.1,
+judged by ``signoff run signoff/qtr_r11.toml -D variant=r11``.
+
 Setup is sign-off's at the slow corner in func and hold the worst corner's,
 with the number of failing endpoints; rx skew is scripts/clock_report.tcl on
 sign-off's extraction. run4 to run7 were judged with ``--only`` on the timing
 and layout checks their records name. The die is the frozen outline,
 2049.12 x 1462.86 um, from run3 on. The records are base.rst, run3.rst,
 eco1.rst, run4.rst, run5.rst (run5 and run6), run7.rst, eco.rst, eco4.rst
-(eco2 to eco4) and release.rst, with pictures in the run's folder (congestion
+(eco2 to eco4), release.rst and r11.rst (r11a to r11), with pictures in the run's folder (congestion
 maps for run4, run5 and run7).
 correlation.rst compares the flow's parasitics with sign-off's extraction, and
 campaign.rst records the stop and restart campaign and the mutants it
-answers. runs/signoff.csv holds the figures of the recorded sign-off run of
-release.
+answers. runs/signoff.csv holds the figures of the recorded sign-off runs of
+release (rows qtr) and r11 (rows qtr_r11).
