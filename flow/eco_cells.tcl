@@ -31,8 +31,7 @@ proc eco_cell {block master name point} {
 # ---------------------------------------------------------------------------
 # Antenna areas
 # ---------------------------------------------------------------------------
-# Gate area of each input pin and the metal inside a macro on each pin, from
-# the LEFs, by master and pin
+# Gate area of each input pin, from the LEFs, by master and pin
 proc eco_lef_antenna {files} {
   set areas {}
   foreach name $files {
@@ -47,13 +46,10 @@ proc eco_lef_antenna {files} {
         continue
       }
       if {[regexp {ANTENNAGATEAREA\s+([0-9.]+)} $line -> area]} {
-        set key [list gate $macro $pin]
+        set key [list $macro $pin]
         if {![dict exists $areas $key] || $area > [dict get $areas $key]} {
           dict set areas $key $area
         }
-      }
-      if {[regexp {ANTENNAPARTIALMETALAREA\s+([0-9.]+)} $line -> area]} {
-        dict set areas [list metal $macro $pin] $area
       }
     }
     close $file
@@ -72,8 +68,8 @@ proc eco_net_ratio {net areas} {
       continue
     }
     set key [list [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]
-    if {[dict exists $areas [list gate {*}$key]]} {
-      set gate [expr {$gate + [dict get $areas [list gate {*}$key]]}]
+    if {[dict exists $areas $key]} {
+      set gate [expr {$gate + [dict get $areas $key]}]
     }
   }
   set wire [$net getWire]

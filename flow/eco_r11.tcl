@@ -35,7 +35,7 @@ set port_ratio    150.0
 set halo_distance 42.0
 set far_span      150.0
 
-set areas  [eco_lef_antenna [list $::env(TECH_LEF) {*}$::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)]]
+set areas  [eco_lef_antenna [list {*}$::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)]]
 set diodes {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [eco_has_diode $net]} {
@@ -49,12 +49,7 @@ foreach net [$block getNets] {
   }
   set macro_pin ""
   set first_gate ""
-  set xs {}
-  set ys {}
   foreach iterm [$net getITerms] {
-    lassign [eco_pin_point $iterm] x y
-    lappend xs $x
-    lappend ys $y
     if {![$iterm isInputSignal]} {
       continue
     }
@@ -66,6 +61,13 @@ foreach net [$block getNets] {
   }
   set ratio [eco_net_ratio $net $areas]
   if {$macro_pin ne "" && $ratio > $sram_ratio} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [eco_pin_point $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     lappend diodes [$net getName] [eco_beyond_edge $macro_pin $halo_distance] $ratio \

@@ -17,7 +17,8 @@ deck=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 mkdir -p "$out"
 rm -f "$out/antenna.lyrdb"
 
-# Three edits: no diode flag, and each layer's ratio zero where diffusion joins
+# Three edits to the rules (no diode flag, and each layer's ratio zero where
+# diffusion joins), and the kit's folder for the deck's own includes
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/' \
     -e 's/{ var =>/{ "d" => diode, var =>/' \
     -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' \
