@@ -36,7 +36,9 @@ run --release` on that database at 07142ff ended in **SIGNOFF PASS** with 31
 checks passed and nothing open. The same `make signoff` judged the rebuilt
 release 1.0 again, with SIGNOFF PASS. The hand-off views of release 1.1 come from the variant r11's
 database (`make views VARIANT=r11`, build/views/r11), and `make check-views`
-passed on them. signoff/pending is empty.
+passed on them. signoff/pending holds no row of a sign-off check, and one row
+of the project's own (r11_against_release): the figures on which release 1.1
+is slightly worse than release 1.0, listed under "Open and not run" below.
 
 ## Release 1.0
 
@@ -49,8 +51,8 @@ release 1.0's (SHA-256 1fb90235...).
 
 ## Targets and results
 
-The requirements' targets against run r11 (release 1.1), with release 1.0's
-figures from run release beside them. Timing, power and IR drop are
+The requirements' targets against run r11 (release 1.1, `make signoff` at
+6344e51), with release 1.0's figures from run release (3029f11) beside them. Timing, power and IR drop are
 sign-off's, with its extraction at each corner (maximum RC at slow, minimum at
 fast). Skew and insertion are scripts/clock_report.tcl on sign-off's
 extraction. The other own figures are from `scripts/measure.sh r11` in the
