@@ -23,7 +23,10 @@ and wrote and checked both sets of views and measurements. It took 105
 minutes, of which ECO 1.1 took 16 and its sign-off 11. The rebuilt release
 1.0 database equals that of run release byte for byte (6_final.odb SHA-256
 1fb90235..., 6_final.v 53cd8de5...), and its sign-off again ended in SIGNOFF
-PASS with 30 checks passed.
+PASS with 30 checks passed. After the release, commit 75de635 removed an
+unused table from flow/eco_cells.tcl and moved a span computation in
+flow/eco_r11.tcl, and ``make eco-r11`` into a scratch variant gave the same
+6_final.odb and 6_final.v byte for byte.
 
 1 Why the antenna diodes were missing
 =====================================

@@ -34,7 +34,9 @@ failed only the record, since runs/signoff.csv had no rows for it yet. A
 recording run on the same database wrote them (commit 07142ff), and `signoff
 run --release` on that database at 07142ff ended in **SIGNOFF PASS** with 31
 checks passed and nothing open. The same `make signoff` judged the rebuilt
-release 1.0 again, with SIGNOFF PASS. The hand-off views of release 1.1 come from the variant r11's
+release 1.0 again, with SIGNOFF PASS. Commit 75de635 later tidied
+flow/eco_cells.tcl and flow/eco_r11.tcl, and `make eco-r11` with them gave
+release 1.1's 6_final.odb and 6_final.v byte for byte. The hand-off views of release 1.1 come from the variant r11's
 database (`make views VARIANT=r11`, build/views/r11), and `make check-views`
 passed on them. signoff/pending holds no row of a sign-off check, and one row
 of the project's own (r11_against_release): the figures on which release 1.1
