@@ -406,6 +406,19 @@ proc check_spares {} {
   # and its outputs open.
   set block [load $::placed]
   set spares_expected [expr {[info exists ::env(QTR_SPARES)] && $::env(QTR_SPARES)}]
+
+  # QTR_SPARES_USED names a file of the spares that a metal change has put to use
+  set used {}
+  if {[info exists ::env(QTR_SPARES_USED)] && $::env(QTR_SPARES_USED) ne ""} {
+    set file [open $::env(QTR_SPARES_USED)]
+    foreach name [split [read $file] "\n"] {
+      if {[string trim $name] ne ""} {
+        dict set used [string trim $name] 0
+      }
+    }
+    close $file
+    expect {[dict size $used] > 0} "[dict size $used] spares named as used in $::env(QTR_SPARES_USED)"
+  }
   set found {}
   foreach inst [$block getInsts] {
     if {[regexp {^spare_([a-z0-9]+)_(\d+)_} [$inst getName] -> region group]} {
@@ -427,6 +440,7 @@ proc check_spares {} {
       set ties    0
       set far     0
       set loose   0
+      set taken   0
       set points  [spare_region_points $block $prefixes]
       foreach inst $cells {
         set master [[$inst getMaster] getName]
@@ -434,6 +448,7 @@ proc check_spares {} {
           incr ties
           continue
         }
+        set in_use [dict exists $used [$inst getName]]
         if {$master eq $::spare_flop} {
           incr flops
         } else {
@@ -447,9 +462,20 @@ proc check_spares {} {
         if {$nearest > 100.0} {
           incr far
         }
+        # A used spare must drive a net and have an input off its ties
+        set driving 0
+        set joined  0
         foreach iterm [$inst getITerms] {
           set net [$iterm getNet]
           if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+          }
+          if {$in_use} {
+            if {[$iterm isOutputSignal] && $net ne "NULL"} {
+              set driving 1
+            } elseif {[$iterm isInputSignal] && $net ne "NULL" && ![string match spare_*_low_* [$net getName]]} {
+              set joined 1
+            }
             continue
           }
           if {[$iterm isInputSignal]} {
@@ -468,6 +494,14 @@ proc check_spares {} {
             incr loose
           }
         }
+        if {$in_use} {
+          if {$driving && $joined} {
+            incr taken
+            dict set used [$inst getName] 1
+          } else {
+            incr loose
+          }
+        }
         if {![$inst isDoNotTouch]} {
           incr loose
         }
@@ -475,8 +509,13 @@ proc check_spares {} {
       set cells_count [expr {$gates + $flops}]
       incr total $cells_count
       expect {$cells_count == $groups * $group_size && $flops == 2 * $groups && $far == 0 && $loose == 0} \
-        [format "%-10s %2d spare groups: %3d gates, %2d flip-flops (%s), %2d ties, %d beyond 100 um, %d untied inputs, used outputs or cells not kept" \
-           $region $groups $gates $flops [join [lsort -unique $domains] /] $ties $far $loose]
+        [format "%-10s %2d spare groups: %3d gates, %2d flip-flops (%s), %2d ties, %d beyond 100 um, %d in use as named, %d untied inputs, used outputs or cells not kept" \
+           $region $groups $gates $flops [join [lsort -unique $domains] /] $ties $far $taken $loose]
+    }
+    dict for {name seen} $used {
+      if {!$seen} {
+        fail "spare $name is named as used but is not in use"
+      }
     }
     set named 0
     dict for {region cells} $found {

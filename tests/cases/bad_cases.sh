@@ -63,6 +63,10 @@ expect_fail campaign_restart "CAMPAIGN FAIL: running 40 cycles" \
 expect_fail spares "FAIL  lane0 .*2 untied inputs, used outputs or cells not kept" \
   env QTR_SPARES=1 QTR_FLOORPLAN_DB="$out/bad_layout.odb" QTR_PLACED_DB="$out/bad_layout.odb" \
   openroad -no_init -exit scripts/check_floorplan.tcl
+echo spare_lane0_0_inv_0 >"$out/spares_used.txt"
+expect_fail spares_used "spare spare_lane0_0_inv_0 is named as used but is not in use" \
+  env QTR_SPARES=1 QTR_SPARES_USED="$out/spares_used.txt" QTR_FLOORPLAN_DB="$out/bad_layout.odb" \
+  QTR_PLACED_DB="$out/bad_layout.odb" openroad -no_init -exit scripts/check_floorplan.tcl
 expect_fail antenna_over "ANTENNA FAIL: 1 gate shapes over 200" \
   python3 scripts/antenna_report.py "$out/antenna/over.lyrdb" 200
 expect_fail antenna_unread "ANTENNA FAIL: Ant.b_Metal3: unread value" \
