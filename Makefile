@@ -81,11 +81,14 @@ gds: final
 check-floorplan: place
 	openroad -no_init -exit scripts/check_floorplan.tcl
 
-# The same check on ECO 1.1's routed database, with the spare cells counted by region
+# The same check on an ECO's routed database (ECO 1.1's unless SPARES_DIR is set), with
+# the spare cells counted by region and those named in SPARES_USED counted as used
+SPARES_DIR  ?= $(R11_DIR)
+SPARES_USED ?=
 .PHONY: check-spares
 check-spares:
-	QTR_SPARES=1 QTR_FLOORPLAN_DB=$(R11_DIR)/2_floorplan.odb \
-	  QTR_PLACED_DB=$(R11_DIR)/6_final.odb openroad -no_init -exit scripts/check_floorplan.tcl
+	QTR_SPARES=1 QTR_SPARES_USED=$(SPARES_USED) QTR_FLOORPLAN_DB=$(SPARES_DIR)/2_floorplan.odb \
+	  QTR_PLACED_DB=$(SPARES_DIR)/6_final.odb openroad -no_init -exit scripts/check_floorplan.tcl
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -106,9 +109,9 @@ model-test:
 # ---------------------------------------------------------------------------
 .PHONY: views signoff
 
-# The variants eco and r11 come from the ECO stages, every other one from the flow. The timing views
+# The variants eco, r11 and r12 come from the ECO stages, every other one from the flow. The timing views
 # take sign-off's extraction of each corner (SPEF_DIR), so they follow its parasitics step.
-views: $(if $(filter eco,$(VARIANT)),eco,$(if $(filter r11,$(VARIANT)),eco-r11,gds))
+views: $(if $(filter eco,$(VARIANT)),eco,$(if $(filter r11,$(VARIANT)),eco-r11,$(if $(filter r12,$(VARIANT)),eco-r12,gds)))
 	@set -e; \
 	views=$(or $(VIEWS_DIR),build/views/$(VARIANT)); \
 	spef=$(or $(SPEF_DIR),build/signoff/qtr-$(VARIANT)/parasitics); \
@@ -131,22 +134,17 @@ check-views:
 	$${PYTHON_EXE:-python3} scripts/check_views.py $(or $(VIEWS_DIR),build/views/$(VARIANT)) \
 	  $(or $(SIGNOFF_DIR),build/signoff/qtr-$(VARIANT))
 
-# The whole sign-off and the project's own measurements of release 1.0 and of ECO 1.1,
+# The whole sign-off and the project's own measurements of releases 1.0, 1.1 and 1.2,
 # from a clean checkout: the flow builds ECO_FROM, the ECO repairs it into the variant
-# eco (release 1.0), ECO 1.1 adds its cells into the variant r11, and the views follow
-# sign-off's extraction of each. A failing sign-off stops nothing after it.
-SIGNOFF_JOBS ?= 12
+# eco (release 1.0), ECO 1.1 adds its cells into the variant r11, ECO 1.2 joins spares
+# in metal into the variant r12, and the views follow sign-off's extraction of each.
+# Every step runs after a failure, and the target fails when any step does.
+# RELEASE_STEPS names a subset of scripts/release_signoff.sh's steps.
+SIGNOFF_JOBS  ?= 12
+RELEASE_STEPS ?=
 
-signoff: eco-r11
-	-signoff run signoff/qtr.toml -j $(SIGNOFF_JOBS) -D variant=eco --out build/signoff/qtr-eco
-	$(MAKE) --no-print-directory views VARIANT=eco
-	$(MAKE) --no-print-directory check-views VARIANT=eco
-	-scripts/measure.sh eco
-	-signoff run signoff/qtr_r11.toml -j $(SIGNOFF_JOBS) -D variant=r11 --out build/signoff/qtr-r11
-	$(MAKE) --no-print-directory views VARIANT=r11
-	$(MAKE) --no-print-directory check-views VARIANT=r11
-	$(MAKE) --no-print-directory check-spares
-	scripts/measure.sh r11
+signoff: eco-r12 r12-synth
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/release_signoff.sh $(RELEASE_STEPS)
 
 # ---------------------------------------------------------------------------
 # ECO on the routed database of ECO_FROM, into the variant eco
@@ -209,6 +207,75 @@ eco-r11: eco
 	  $(R11_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_drc.tcl RUN_LOG_NAME_STEM=6_0_r11_drc && \
 	  $(R11_RUN) do-6_final.sdc do-6_report do-gds && \
 	  echo $$hash > $(WORK)/stamps/$(R11_VARIANT).hash; \
+	fi
+
+# ---------------------------------------------------------------------------
+# ECO 1.2: patched sources, their synthesis, and the metal-only change on r11
+# ---------------------------------------------------------------------------
+# The RTL, testbench and model of release 1.2 are the frozen files with the
+# patches of eco/r12 applied, in a copy under build/r12/src.
+R12_SRC := build/r12/src
+PLATFORM_LIB_TYP := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+R12_PATCHES := $(sort $(wildcard eco/r12/*.patch))
+.PHONY: r12-src
+
+r12-src:
+	@rm -rf $(R12_SRC) && mkdir -p $(R12_SRC) && cp -r rtl tb model design.json $(R12_SRC)/
+	@for patch in $(R12_PATCHES); do \
+	  patch -s -p1 -d $(R12_SRC) --no-backup-if-mismatch < $$patch || { echo "r12-src: $$patch does not apply"; exit 1; }; \
+	done
+	@python3 scripts/eco_design.py $(R12_SRC)
+
+# The patched RTL synthesized as the flow synthesizes the frozen one, for the
+# equivalence check alone
+R12_SYNTH_VARIANT := r12_synth
+R12_SYNTH_DIR     := $(WORK)/results/ihp-sg13g2/qtr/$(R12_SYNTH_VARIANT)
+.PHONY: r12-synth
+
+r12-synth: r12-src
+	@files=$$(python3 -c 'import json; print(" ".join(json.load(open("$(R12_SRC)/design.json"))["files"]))'); \
+	hash=$$( { yosys -V; openroad -version; sha256sum $$files $(SYNTH_INPUTS); } | sha256sum | cut -d ' ' -f 1 ); \
+	if [ -f $(R12_SYNTH_DIR)/1_2_yosys.v ] && [ "$$hash" = "$$(cat $(WORK)/stamps/$(R12_SYNTH_VARIANT).hash 2>/dev/null)" ]; then \
+	  echo "r12-synth: inputs unchanged, $(R12_SYNTH_DIR)/1_2_yosys.v kept"; \
+	else \
+	  rm -f $(WORK)/stamps/$(R12_SYNTH_VARIANT).hash && mkdir -p $(WORK)/stamps && \
+	  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
+	    NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(R12_SYNTH_VARIANT) \
+	    VERILOG_FILES="$$(for file in $$files; do printf '%s ' $(CURDIR)/$$file; done)" \
+	    do-yosys-canonicalize do-yosys $(SCAN_REPLACE) && \
+	  echo $$hash > $(WORK)/stamps/$(R12_SYNTH_VARIANT).hash; \
+	fi
+
+# The metal-only change on release 1.1's database (variant r11), into the
+# variant r12 (R12_VARIANT)
+R12_VARIANT ?= r12
+R12_DIR    := $(WORK)/results/ihp-sg13g2/qtr/$(R12_VARIANT)
+R12_INPUTS := flow/eco_r12.tcl flow/eco_r12_taps.py flow/eco_cells.tcl flow/config.mk
+R12_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
+          NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(R12_VARIANT)
+.PHONY: eco-r12
+
+eco-r12: eco-r11
+	@hash=$$( { cat $(WORK)/stamps/$(R11_VARIANT).hash; sha256sum $(R12_INPUTS); } | sha256sum | cut -d ' ' -f 1 ); \
+	if [ -f $(R12_DIR)/6_final.gds ] && [ "$$hash" = "$$(cat $(WORK)/stamps/$(R12_VARIANT).hash 2>/dev/null)" ]; then \
+	  echo "eco-r12: inputs unchanged, $(R12_DIR)/6_final.gds kept"; \
+	else \
+	  rm -rf $(R12_DIR) $(WORK)/stamps/$(R12_VARIANT).hash && mkdir -p $(R12_DIR) && \
+	  for file in 2_floorplan.odb 5_route.sdc 6_final.odb 6_final.sdc; do \
+	    cp $(R11_DIR)/$$file $(R12_DIR)/ || exit 1; \
+	  done && \
+	  python3 flow/eco_r12_taps.py $(PLATFORM_LIB_TYP) $(R11_DIR)/6_final.v $(R12_DIR)/eco_r12_taps.tcl && \
+	  rm -f $(R12_DIR)/eco_r12_skip.txt; \
+	  for attempt in 1 2 3; do \
+	    QTR_ECO_SKIP=$(R12_DIR)/eco_r12_skip.txt $(R12_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_r12.tcl \
+	      RUN_LOG_NAME_STEM=6_0_r12 && break; \
+	    [ $$attempt -lt 3 ] && [ -s $(R12_DIR)/eco_r12_skip.txt ] || exit 1; \
+	    echo "eco-r12: attempt $$attempt left route markers, again without $$(cat $(R12_DIR)/eco_r12_skip.txt)"; \
+	  done && \
+	  $(R12_RUN) do-6_final.sdc do-6_report do-gds && \
+	  python3 scripts/eco_wires.py $(R11_DIR)/6_final.def $(R12_DIR)/6_final.def $(R12_DIR)/eco_r12_nets.txt \
+	    > $(WORK)/reports/ihp-sg13g2/qtr/$(R12_VARIANT)/eco_r12_wires.txt && \
+	  echo $$hash > $(WORK)/stamps/$(R12_VARIANT).hash; \
 	fi
 
 # ---------------------------------------------------------------------------

@@ -37,6 +37,15 @@ signoff_check() {
 # Lock, sources and testbench
 check lock_design_bench signoff_check "$out/function.txt" --only lock,design,bench,coverage,mutants -j 8 --out "$out/function"
 check eco_config signoff validate signoff/qtr_r11.toml
+check eco_config_r12 signoff validate signoff/qtr_r12.toml
+
+# Release 1.2's patched sources and its testbench on them
+r12_bench() {
+  make --no-print-directory r12-src &&
+    signoff run signoff/qtr_r12.toml --only lock,design,bench -j 8 --out "$out/function_r12" >"$out/function_r12.txt" 2>&1 &&
+    tail -1 "$out/function_r12.txt" | grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS)'
+}
+check r12_design_bench r12_bench
 check model python3 model/test_model.py
 check four_state scripts/four_state.sh "$out/four_state"
 

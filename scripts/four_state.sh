@@ -9,7 +9,9 @@ out=${1:-build/four_state}
 mkdir -p "$out"
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+design=${QTR_DESIGN:-design.json}
+[ -r "$design" ] || { echo "FOUR-STATE FAIL: cannot read $design"; exit 1; }
+rtl=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design")
 
 command -v iverilog >/dev/null || { echo "FOUR-STATE FAIL: iverilog not found"; exit 1; }
 

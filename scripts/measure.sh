@@ -33,9 +33,17 @@ done
 
 measure utilization env QTR_FLOORPLAN_DB="$results/2_floorplan.odb" QTR_DB="$results/6_final.odb" \
   openroad -no_init -exit scripts/utilization.tcl
+# Release 1.2 is judged against its patched sources and its own configuration
+design=design.json
+config=signoff/qtr.toml
+if [ "$variant" = r12 ]; then
+  design=build/r12/src/design.json
+  config=signoff/qtr_r12.toml
+fi
+
 measure scan_shift scripts/scan_shift.sh "$results/6_final.odb" "$out/scan_shift"
-measure four_state scripts/four_state.sh "$out/four_state"
-measure idle_power scripts/idle_power.sh "$variant" "$out/idle_power"
+measure four_state env QTR_DESIGN="$design" scripts/four_state.sh "$out/four_state"
+measure idle_power env QTR_CONFIG="$config" scripts/idle_power.sh "$variant" "$out/idle_power"
 measure bad_cases tests/cases/bad_cases.sh "$out/bad_cases"
 
 echo "$passed passed, $failed failed"
