@@ -294,9 +294,22 @@ antenna-strict:
 # ---------------------------------------------------------------------------
 CAMPAIGN_SEEDS   ?= 20
 CAMPAIGN_NETLIST ?=
-.PHONY: campaign
+CAMPAIGN_DESIGN  ?= design.json
+.PHONY: campaign r12-campaign
 
 # Every scenario of the testbench's campaign on the RTL, or on CAMPAIGN_NETLIST
 campaign:
-	python3 scripts/campaign.py --seeds $(CAMPAIGN_SEEDS) \
+	python3 scripts/campaign.py --seeds $(CAMPAIGN_SEEDS) --design $(CAMPAIGN_DESIGN) \
 	  $(if $(CAMPAIGN_NETLIST),--netlist $(CAMPAIGN_NETLIST) --out build/campaign_netlist,--out build/campaign)
+
+# The campaign of release 1.2's patched testbench on its patched RTL
+r12-campaign: r12-src
+	python3 scripts/campaign.py --seeds $(CAMPAIGN_SEEDS) --design $(R12_SRC)/design.json --out build/r12/campaign
+
+# ---------------------------------------------------------------------------
+# Mutants of release 1.2's loss flag logic
+# ---------------------------------------------------------------------------
+.PHONY: r12-mutants
+
+r12-mutants: r12-src
+	python3 scripts/mutants_r12.py --design $(R12_SRC)/design.json --out build/r12/mutants --jobs 8

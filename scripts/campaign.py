@@ -21,6 +21,7 @@ PERIOD_NS = 7.272
 STOP_LINE = re.compile(r"^STOP scenario=(\S+) length_ns=([0-9.]+) flag_ns=(\S+) restart_cycles=(\S+) "
                        r"verdict=(timed|unflagged|cut|write|idle|reset) return_ns=([0-9.]+)$")
 RING_LINE = re.compile(r"^RING scenario=(\S+) pauses=(\d+) transactions=(\d+)$")
+LOST_LINE = re.compile(r"^LOST scenario=(\S+) clears=(\d+) cleared=(\d+) kept=(\d+)$")
 
 
 def fail(message):
@@ -43,7 +44,7 @@ def build(args, out):
     for tool in ["verilator", "yosys"] if args.netlist else ["verilator"]:
         if not shutil.which(tool):
             fail(f"{tool} not found")
-    with open("design.json") as file:
+    with open(args.design) as file:
         design = json.load(file)
     sram = f"{pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
     models = [f"{sram}/RM_IHPSG13_2P_256x32_c2_bm_bist.v", f"{sram}/RM_IHPSG13_2P_256x16_c2_bm_bist.v",
@@ -92,7 +93,7 @@ def one_run(binary, out, scenario, seed, stops):
 
 
 def read_run(scenario, log, error):
-    result = {"stops": [], "pauses": 0, "transactions": 0, "errors": []}
+    result = {"stops": [], "pauses": 0, "transactions": 0, "clears": [], "errors": []}
     if error:
         result["errors"].append(error)
         return result
@@ -125,6 +126,12 @@ def read_run(scenario, log, error):
                 continue
             result["pauses"] += int(match.group(2))
             result["transactions"] += int(match.group(3))
+        elif line.startswith("LOST "):
+            match = LOST_LINE.match(line)
+            if not match:
+                result["errors"].append(f"unparsed line: {line}")
+                continue
+            result["clears"].append(tuple(int(match.group(n)) for n in (2, 3, 4)))
     if scenario == "ring_pause" and result["pauses"] == 0 and not result["errors"]:
         result["errors"].append("no ring_clk pause took place")
     elif scenario != "ring_pause" and not result["stops"] and not result["errors"]:
@@ -157,6 +164,11 @@ def summarize(results, seeds, out):
         rows.append(f"{scenario:<11} {len(runs):>4} {failed:>6} {len(stops):>5} {flagged:>7} {len(restarts):>5} "
                     f"{figure(flags, max):>10} {figure(flags, statistics.median):>11} "
                     f"{figure(restarts, max):>13} {figure(restarts, statistics.median):>14} {pauses:>6}")
+    # clearing writes to STATUS
+    clears = [counts for result in results.values() for counts in result["clears"]]
+    if clears:
+        rows.append(f"STATUS clears: {sum(c[0] for c in clears)} writes, {sum(c[1] for c in clears)} cleared the flag, "
+                    f"{sum(c[2] for c in clears)} kept it for a loss during the access")
     rows.append(f"seeds {min(seeds)} to {max(seeds)} for every scenario")
     text = "\n".join(rows)
     with open(f"{out}/summary.txt", "w") as file:
@@ -171,8 +183,10 @@ def main():
     parser.add_argument("--stops", type=int, default=12, help="stops (or ring transactions) per run")
     parser.add_argument("--scenarios", default=",".join(SCENARIOS))
     parser.add_argument("--netlist", help="a netlist of qtr to run the bench on instead of the RTL")
+    parser.add_argument("--design", help="design description of the bench and RTL, default design.json")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
+    args.design = os.path.abspath(args.design) if args.design else "design.json"
     os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
     scenarios = args.scenarios.split(",")

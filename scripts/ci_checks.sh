@@ -46,6 +46,7 @@ r12_bench() {
     tail -1 "$out/function_r12.txt" | grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS)'
 }
 check r12_design_bench r12_bench
+check r12_mutants python3 scripts/mutants_r12.py --design build/r12/src/design.json --out "$out/mutants_r12" --jobs 8
 check model python3 model/test_model.py
 check four_state scripts/four_state.sh "$out/four_state"
 
