@@ -266,17 +266,18 @@ eco-r12: eco-r11
 	  done && \
 	  python3 flow/eco_r12_taps.py $(PLATFORM_LIB_TYP) $(R11_DIR)/6_final.v $(R12_DIR)/eco_r12_taps.tcl && \
 	  rm -f $(R12_DIR)/eco_r12_skip.txt; \
-	  for attempt in 1 2 3; do \
+	  for attempt in 1 2 3 4 5; do \
 	    QTR_ECO_SKIP=$(R12_DIR)/eco_r12_skip.txt $(R12_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_r12.tcl \
 	      RUN_LOG_NAME_STEM=6_0_r12 && break; \
-	    [ $$attempt -lt 3 ] && [ -s $(R12_DIR)/eco_r12_skip.txt ] || exit 1; \
+	    [ $$attempt -lt 5 ] && [ -s $(R12_DIR)/eco_r12_skip.txt ] || exit 1; \
 	    echo "eco-r12: attempt $$attempt left route markers, again without $$(cat $(R12_DIR)/eco_r12_skip.txt)"; \
 	  done && \
 	  $(R12_RUN) do-6_final.sdc do-6_report do-gds && \
-	  python3 scripts/eco_wires.py $(R11_DIR)/6_final.def $(R12_DIR)/6_final.def $(R12_DIR)/eco_r12_nets.txt \
-	    > $(WORK)/reports/ihp-sg13g2/qtr/$(R12_VARIANT)/eco_r12_wires.txt && \
 	  echo $$hash > $(WORK)/stamps/$(R12_VARIANT).hash; \
 	fi
+	python3 scripts/eco_wires.py $(R11_DIR)/6_final.def $(R12_DIR)/6_final.def $(R12_DIR)/eco_r12_nets.txt \
+	  > $(WORK)/reports/ihp-sg13g2/qtr/$(R12_VARIANT)/eco_r12_wires.txt
+	@head -4 $(WORK)/reports/ihp-sg13g2/qtr/$(R12_VARIANT)/eco_r12_wires.txt
 
 # ---------------------------------------------------------------------------
 # Antennas under the stricter deck, outside CI

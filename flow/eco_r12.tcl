@@ -87,7 +87,9 @@ dict set nets error_old  [[$error_flop findITerm D] getNet]
 # Name, spare kind, input pins and their nets, output pin and net. The access
 # to STATUS is decoded from the existing ~valid and ~(address 2) nets, and the
 # ID read from the existing ~(valid read of address 0) net. A mux2's unused data
-# input keeps its tie as the constant 0.
+# input keeps its tie as the constant 0. The error response is gated by a NAND2
+# and an inverter, because the output pins of the mux2 spares near the register
+# file were covered by release 1.1's wires and left shorts in three trials.
 set gates {
   status_access   nor2  {A valid_n B status_n}            {Y status_access}
   status_idle     inv   {A status_access}                 {Y status_idle}
@@ -107,7 +109,8 @@ set gates {
   rdata3_next     nand2 {A rdata3_n B arm_n}              {Y rdata3_next}
   rdata1_n        inv   {A rdata1_old}                    {Y rdata1_n}
   rdata1_next     nand2 {A rdata1_n B id_read_n}          {Y rdata1_next}
-  error_next      mux2  {A1 error_old S status_write_n}   {X error_next}
+  error_keep_n    nand2 {A error_old B status_write_n}    {Y error_keep_n}
+  error_next      inv   {A error_keep_n}                  {Y error_next}
 }
 
 # The loss flag and its arm, on the sys_clk tree and the sys reset

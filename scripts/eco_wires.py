@@ -30,7 +30,13 @@ before, after = nets(start), nets(final)
 changed = set(line.strip() for line in open(listed) if line.strip())
 changed_def = {name.replace("[", "\\[").replace("]", "\\]") for name in changed} | changed
 
-kept, rerouted, planned = 0, [], 0
+# The router writes back the wires of nets with a non-default rule without their TAPER
+# marks. Their rules here have the default widths, so such a net keeps its shapes.
+def shapes(route):
+    return route.replace(" TAPER", "")
+
+
+kept, rerouted, tapers, planned = 0, [], [], 0
 for name, route in after.items():
     if name not in before:
         if name not in changed_def:
@@ -40,6 +46,8 @@ for name, route in after.items():
         planned += 1
     elif route == before[name]:
         kept += 1
+    elif shapes(route) == shapes(before[name]):
+        tapers.append(name)
     else:
         rerouted.append(name)
 missing = [name for name in before if name not in after]
@@ -48,6 +56,7 @@ if missing:
 
 print(f"nets of the change     {planned}")
 print(f"other nets kept        {kept}")
+print(f"other nets, TAPER only {len(tapers)} (same shapes, TAPER marks dropped)")
 print(f"other nets rerouted    {len(rerouted)}")
 for name in rerouted:
     print(f"  rerouted {name}")
