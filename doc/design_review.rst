@@ -171,3 +171,51 @@ or the reason for none, and the testbench run or check that covers each.
      - medium
      - pnt_report_first marks the first beat of every report.
      - +test=reset
+
+3 Release 1.2
+=============
+
+The plan of release 1.2 (a loss flag and a new revision ID, made in metal
+on the spare cells of release 1.1) was read once more against the
+requirements and the register, ring and clock-control RTL. The findings are
+listed below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 31 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR15
+     - With LOST_COUNT saturated, software reads the flag at 1 and writes 1
+       to clear it. rx_clk stops and returns between the read and the write,
+       and an unconditional clear erases that loss. A write repeated after a
+       lost done response erases a later stop in the same way.
+     - high
+     - The clear acts only when armed by a read that returned the flag at 1.
+       Every edge with pnt_rx_lost at 1 sets the flag and disarms the clear,
+       and a clear spends the arm.
+     - +test=lost_flag (stop between the arming read and the write, repeated
+       write after a loss, clear during a stop); make r12-mutants
+   * - DR16
+     - A sign-off configuration of release 1.2 that includes qtr.toml
+       inherits its design and files, so it would run the release 1.0 bench
+       on the release 1.2 netlist and compare the netlist with the release
+       1.0 RTL.
+     - high
+     - signoff/qtr_r12.toml stands alone: the locked limits, the patched
+       copy of the sources, its synthesis, and the tables of qtr.toml.
+     - signoff validate in CI, and the release 1.2 sign-off run
+   * - DR17
+     - The kit limits fanout to 8 and the tree was clustered at 8, so the
+       leaf beside a spare flip-flop, or a net that the decode taps, may
+       already drive 8 loads. A ninth load fails electrical, and no buffer
+       may be added.
+     - medium
+     - flow/eco_r12.tcl counts the loads of every tapped net with those the
+       change adds and stops above 8, and joins each flip-flop to the
+       nearest sys_clk leaf, reset and scan enable net with room.
+     - sign-off electrical and the clock report on release 1.2

@@ -492,3 +492,94 @@ domain in the same metal change and time the result. Each flip-flop is
 named for its domain (for example spare_regs_1_sys_flop_0), and the frozen
 check excepts the flip-flops by name, because it counts them as new
 registers of the logic and the clock trees.
+
+11 Release 1.2: loss flag on spare cells
+========================================
+
+Release 1.2 adds STATUS.LOST_SEEN and the ID value 0x51540102
+(Nepheline-QTR interface, sections 7.2 and 7.5). It is made in metal only
+on release 1.1's routed database by ``make eco-r12`` (flow/eco_r12.tcl),
+into the variant r12. The ports, the outline, the power grid and every
+cell's master and place are those of release 1.1, so a floorplan or LEF of
+release 1.1 stays valid. The Liberty views and the netlist change with the
+new logic and are written again (``make views VARIANT=r12``).
+
+11.1 Tapped nets and clock leaves
+---------------------------------
+
+The change reads six existing nets of the register file. Their loads were
+counted before the spares were chosen, against the kit's fanout limit of 8,
+and are listed below with those the change adds.
+
+==============================  =============================  =====  =====  =====
+Function                        Net                            Before Added  After
+==============================  =============================  =====  =====  =====
+request not valid               _074118_                       2      1      3
+address not STATUS              _073076_                       2      1      3
+not a valid read of ID          _072784_                       1      1      2
+request is a write              u_regs.access_write            4      2      6
+write data bit 3                u_regs.access_wdata[3]         4      1      5
+synchronized loss indication    net25430                       1      3      4
+==============================  =============================  =====  =====  =====
+
+No tapped net was full, so no spare buffer splits one. Of the 21 sys_clk
+leaf nets whose drivers lie within 100 um of the two spare flip-flops, 15
+already drive 8 sinks. The flip-flops join clknet_leaf_38_sys_clk_regs
+(6 sinks before, 15 um from its driver) and clknet_leaf_43_sys_clk_regs
+(7 sinks before, 24 um away), the nearest leaves with room. Their resets
+join two reset nets of the register file, driven by the sys reset stage,
+and their scan enables the nearest scan enable nets with room.
+
+11.2 Gates and spares
+---------------------
+
+The change uses 22 spares of the regs, ring and clkrst regions. The gates
+are listed below. Each chosen spare is the nearest free one of its kind to
+the middle of its inputs' drivers and its loads, at most 160 um from it. The flow's own DRC pass left
+shorts at the output pins of spare_regs_3_inv_0 and spare_ring_0_mux2_0,
+whose pins release 1.1's wires had covered, so the script was run again
+without them (``make eco-r12`` runs it up to five times, each time leaving
+out the spares beside a short on a net of the change).
+
+============================  ===========================  =========================================
+Function                      Spare                        Inputs
+============================  ===========================  =========================================
+status_access (nor2)          spare_regs_3_nor2_1          request not valid, address not STATUS
+status_idle (inv)             spare_regs_3_inv_1           status_access
+status_read (nor2)            spare_ring_0_nor2_0          status_idle, write
+status_write_n (nand2)        spare_ring_0_nand2_0         status_access, write
+clear_ready_n (nand2)         spare_clkrst_2_nand2_0       write data bit 3, lost_armed
+lost_clear (nor2)             spare_ring_0_nor2_1          status_write_n, clear_ready_n
+arm_n (nand2)                 spare_ring_0_nand2_1         status_read, lost_seen
+seen_hold_n (nor2)            spare_regs_3_nor2_0          loss, lost_seen
+seen_hold (inv)               spare_ring_0_inv_0           seen_hold_n
+seen_next (mux2)              spare_regs_3_mux2_0          seen_hold, loss, select lost_clear
+armed_n (inv)                 spare_regs_2_inv_1           lost_armed
+armed_hold (nand2)            spare_regs_3_nand2_1         armed_n, arm_n
+armed_keep (nor2)             spare_clkrst_2_nor2_1        loss, lost_clear
+armed_next (mux2)             spare_regs_2_mux2_0          0 (tie), armed_hold, select armed_keep
+rdata3_n (inv)                spare_ring_0_inv_1           former D of u_regs.sys_ack_rdata[3]
+rdata3_next (nand2)           spare_regs_3_nand2_0         rdata3_n, arm_n
+rdata1_n (inv)                spare_clkrst_2_inv_0         former D of u_regs.sys_ack_rdata[1]
+rdata1_next (nand2)           spare_clkrst_2_nand2_1       rdata1_n, not a valid read of ID
+error_keep_n (nand2)          spare_regs_2_nand2_1         former D of u_regs.sys_ack_error, status_write_n
+error_next (inv)              spare_regs_2_inv_0           error_keep_n
+lost_seen (flip-flop)         spare_regs_3_sys_flop_0      seen_next
+lost_armed (flip-flop)        spare_regs_3_sys_flop_1      armed_next
+============================  ===========================  =========================================
+
+The D pins of u_regs.sys_ack_rdata[3], u_regs.sys_ack_rdata[1] and
+u_regs.sys_ack_error move from their former nets to rdata3_next,
+rdata1_next and error_next. Every other input of a used spare that the
+change does not need keeps its tie.
+
+11.3 Scan
+---------
+
+Both flip-flops join scan chain 6 ahead of
+u_regs.bank_dec_latency[2], on the scan input net that that register had
+(from u_regs.restart_count[1]). Left off the chain, the flag and its arm
+would take no scan patterns, and the gates in front of them would be
+tested only through the read data registers. Chain 6 is therefore two
+flip-flops longer than in release 1.1 (438), and a scan pattern for
+release 1.2 must count them.

@@ -340,7 +340,9 @@ answered only once the register bank holds the value.
 
 An error response is given to a request of the wrong length, a read of an
 unused address, and a write to a read-only or unused address, which then
-changes nothing.
+changes nothing. STATUS takes writes from release 1.2 on (section 7.5); in
+releases 1.0 and 1.1 it is read-only and a write to it is answered with an
+error.
 
 7.2 Register map
 ----------------
@@ -350,9 +352,9 @@ The registers are listed below. All live in the sys domain.
 =======  ==============  ======  ===========  =========================================
 Addr     Name            Access  Reset        Fields
 =======  ==============  ======  ===========  =========================================
-0x00     ID              R       0x51540100   block identity
+0x00     ID              R       0x51540102   [31:16] 0x5154, [15:8] version 0x01, [7:0] revision 0x02
 0x01     RX_CTRL         RW      0x00000000   [0] ENABLE, [1] RESTART (write 1, reads 0)
-0x02     STATUS          R       .            [0] RX_LOST, [1] CFG_BUSY, [2] RESTART_BUSY
+0x02     STATUS          RW      .            [0] RX_LOST, [1] CFG_BUSY, [2] RESTART_BUSY, [3] LOST_SEEN
 0x03     DEC_LATENCY     RW      0x00000020   [7:0] L, held to 8 to 224 on write
 0x04     INTERVAL        RW      0x00000008   [15:0] N, a write of 0 stores 1
 0x05     SHIFT           RW      0x00000000   [3:0] combiner shift
@@ -367,7 +369,13 @@ Addr     Name            Access  Reset        Fields
 
 Bits that a register does not use read as 0 and are ignored on write.
 CFG_BUSY is 1 while a configuration transfer is outstanding or waiting.
-RESTART_BUSY is 1 while a restart request is outstanding.
+RESTART_BUSY is 1 while a restart request is outstanding. Of STATUS only
+LOST_SEEN can be written (section 7.5), and STATUS reads 0 in bit 3 after
+por_n.
+
+The map above is release 1.2's. Releases 1.0 and 1.1 differ in two
+registers: ID reads 0x51540100 (revision 0x00), and STATUS is read-only,
+with bit 3 reading 0.
 
 7.3 Configuration transfer
 --------------------------
@@ -404,7 +412,42 @@ ring frame while a response is waiting          forwarded first, the response fo
 request for this node while one is served       dropped, neither answered nor forwarded
 frame arriving while a response is sent         lost
 read of STATUS while a bit changes              either value
+clearing write and a loss at the same edge      LOST_SEEN stays 1
+arming read at an edge with pnt_rx_lost at 1    not armed, so the next clearing write clears nothing
+loss after the arming read, before the write    the write clears nothing, the next read returns 1
+clearing write repeated after a lost response   clears nothing, a loss in between is kept
+clearing write while rx_clk is stopped          LOST_SEEN stays 1, since pnt_rx_lost is 1
 ==============================================  ======================================================
+
+7.5 Loss flag
+-------------
+
+STATUS.LOST_SEEN records every loss of rx_clk, also once LOST_COUNT has
+saturated. It is set at every rising edge of sys_clk at which pnt_rx_lost
+is 1, so a stop that starts and ends between two reads of STATUS is still
+seen, and a stop in progress shows again at once after a clear.
+
+Software clears it by a read and a write. A read of STATUS that returns
+LOST_SEEN at 1 arms the clear. A later write to STATUS with bit 3 at 1
+clears LOST_SEEN if the clear is still armed, and the clear is then spent.
+Every edge at which pnt_rx_lost is 1 disarms the clear, so a loss that
+starts after the arming read survives the write. A write repeated after its
+done response was lost (section 7.1) finds the clear spent and changes
+nothing. A read alone never clears the flag, so a repeated read is
+harmless.
+
+A write to STATUS is answered with a done response. It starts no
+configuration transfer, requests no restart, clears no sample path and
+changes no other register, and bits other than bit 3 are ignored.
+
+LOST_SEEN and its arm are reset to 0 by the sys domain's reset, that is by
+por_n through the sys reset synchronizer. They are sys registers on scan
+chain 6, and with scan_mode at 1 their reset comes from por_n as every
+register's does.
+
+Releases 1.0 and 1.1 have no LOST_SEEN. A stop that begins and ends
+between two reads of STATUS shows there only as a step of LOST_COUNT, and
+not at all once the count has saturated.
 
 8 Scan
 ======

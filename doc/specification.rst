@@ -627,3 +627,79 @@ floorplan and scan targets, the idle power ratio from the idle and workload
 activity, the stop and restart figures, a scan shift simulation through
 every chain, and a four-state reset simulation. Their results are recorded
 in runs/ with each run. No result is given in this document.
+
+11 Release 1.2
+==============
+
+11.1 Loss flag
+--------------
+
+Release 1.2 adds a sticky loss flag, STATUS bit 3 (LOST_SEEN), in the sys
+domain of the register file. STATUS.RX_LOST shows only the monitor's
+present state, and LOST_COUNT saturates at 65,535 and is cleared only by
+por_n. rx_clk stops whenever the front end powers down, so after
+saturation a stop that starts and ends between two reads of STATUS left no
+trace in releases 1.0 and 1.1.
+
+The flag is set on every sys_clk edge on which the synchronized loss
+indication (pnt_rx_lost) is 1, so a loss still in progress at a clear shows
+again at once. It is cleared by a ring write to STATUS with bit 3 at 1, and
+only when armed. A STATUS read that returns the flag at 1 arms the clear,
+and a sys_clk edge with the loss indication at 1 disarms it, as does the
+clear itself. A loss that starts and ends between the arming read and the
+clearing write therefore survives the write, and a repeated write after a
+lost done frame clears nothing that was not read. A set and a clear on the
+same edge leave the flag set. The flag and its arm are reset by the sys
+domain's reset, so por_n and a reset of the sys domain alone clear both.
+A STATUS write starts no configuration transfer and clears no sample path.
+Nepheline-QTR interface, sections 7.2, 7.4 and 7.5, gives the register
+map, the requests that meet and the error responses.
+
+The ID register reads 0x51540102 in release 1.2, so software can tell it
+from releases 1.0 and 1.1, which read 0x51540100. In those releases STATUS
+bit 3 reads 0 and a STATUS write is answered with an error.
+
+Nothing in the rx or ring domain changes, so no clock-domain crossing is
+added. The two flag registers are on scan chain 6 with the other sys
+registers of the register file.
+
+11.2 Implementation
+-------------------
+
+The RTL, testbench and model of releases 1.0 and 1.1 stay as they are, so
+``make`` rebuilds both releases unchanged. The changes of release 1.2 are
+patches in eco/r12, which ``make r12-src`` applies to a copy in
+build/r12/src. The patched RTL is synthesized as before (``make
+r12-synth``) and serves only as the equivalence reference.
+
+The layout is a metal-only change on release 1.1's routed database
+(``make eco-r12``, flow/eco_r12.tcl), built from release 1.1's spare cells
+in the regs, ring and clkrst regions (Nepheline-QTR integration notes,
+section 10.2). No cell is added, moved, resized or removed, and no diode or
+filler changes. The change's gates use the nearest free spares of their
+kind, after the loads of every net that the change taps are counted against
+the kit's fanout limit of 8. Each spare flip-flop's clock joins the nearest
+sys_clk leaf net with room under that limit, and its reset a reset net of
+the register file. Only the nets whose pins change are routed again, with
+every other wire held. If the spares in reach could not build the change,
+the fallback would be an all-layer change with placement kept, and the
+spare mix of the next release would be corrected.
+
+Release 1.2 has its own sign-off configuration, signoff/qtr_r12.toml. It
+stands alone, because a configuration that includes signoff/qtr.toml would
+judge the frozen RTL and testbench. It reads the locked limits, points the
+design at the patched copy, repeats the tables of signoff/qtr.toml, and
+compares the layout with release 1.1's (base layers, pins and outline
+kept, no cell added, moved, resized or removed).
+
+The testbench of release 1.2 adds the run below to those of section 10.1.
+
+==================  ===========================================================================
+Run                 Content
+==================  ===========================================================================
++test=lost_flag     the loss flag: a stop in mid-traffic, reads and a saturated LOST_COUNT, a
+                    clear on the edge of a new loss, a stop between the arming read and the
+                    clear, a repeated clear after a new loss, a clear while rx_clk is stopped,
+                    a clear without an arming read, each reset alone, the configuration and
+                    restart unchanged by a clear, and the new ID
+==================  ===========================================================================

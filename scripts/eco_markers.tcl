@@ -4,16 +4,25 @@
 
 # Run from the repository's root with QTR_DB (database) and QTR_MARKERS (file):
 #   openroad -no_init -exit scripts/eco_markers.tcl
-# Writes one line a cell: kind and box in um (spare, diode or buffer).
+# Writes one line a cell: kind and box in um (spare, diode or buffer). Spares named
+# in the file QTR_USED, if set, are of the kind used.
 set db [odb::dbDatabase_create]
 odb::read_db $db $::env(QTR_DB)
 set block [[$db getChip] getBlock]
 set dbu   [$block getDbUnitsPerMicron]
 set file  [open $::env(QTR_MARKERS) w]
 set count {}
+set used  {}
+if {[info exists ::env(QTR_USED)]} {
+  set fd [open $::env(QTR_USED)]
+  set used [split [string trim [read $fd]] "\n"]
+  close $fd
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match spare_* $name]} {
+  if {$name in $used} {
+    set kind used
+  } elseif {[string match spare_* $name]} {
     set kind spare
   } elseif {[string match diode_eco_* $name]} {
     set kind diode
