@@ -252,6 +252,19 @@ The run ``+test=campaign +seed=9 +stops=11`` in design.json takes one stop
 of each scenario into CI, and with it into sign-off's bench, gatesim,
 coverage and mutants checks.
 
+6.5 Release 1.2
+---------------
+
+Release 1.2's testbench (eco/r12) adds clearing writes of STATUS.LOST_SEEN
+to the traffic, ring_write and ring_pause scenarios, each a read of STATUS
+and a write of 1 to bit 3 while rx_clk stops or ring_clk pauses, and checks
+the flag at every later read. ``make r12-campaign`` runs the campaign on
+the patched sources. With 20 seeds it passed 220 runs (2,521 stops of
+rx_clk, 233 pauses of ring_clk). Its worst flag time is 140.0 ns, and its
+worst restarts are 30 cycles in idle_entry and 32 in reset_rx, as above. Of
+its 242 clearing writes, 34 cleared the flag, 64 left it set because a loss
+fell inside the access, and 144 found the clear not armed.
+
 7 Bad inputs
 ============
 
@@ -276,6 +289,8 @@ campaign.py                 a stop flagged 250 ns after the last edge       CAMP
 campaign.py                 a block running 40 cycles after the return      CAMPAIGN FAIL: running 40 cycles
 check_floorplan.tcl         a spare inverter on por_n, not kept, with       FAIL  lane0 ... 2 untied inputs, used
 (QTR_SPARES=1)              no other spare                                  outputs or cells not kept
+check_floorplan.tcl         that inverter named in QTR_SPARES_USED, with    FAIL  spare spare_lane0_0_inv_0 is named
+(QTR_SPARES_USED)           its output open                                 as used but is not in use
 antenna_report.py           a gate at a cumulative ratio of 239             ANTENNA FAIL: 1 gate shapes over 200
 antenna_report.py           a ratio that is not a number                    ANTENNA FAIL: Ant.b_Metal3: unread value
 ==========================  ==============================================  ==========================================
@@ -320,3 +335,9 @@ without its planned groups, on a spare more than 100 um from its unit's
 registers, on an input that no tie drives, on an output in use and on a
 spare that is not dont_touch. Without QTR_SPARES it expects no spare cell,
 as in CI on the placed design.
+
+For a metal change that puts spares to use, SPARES_USED names a file of
+the used spares (``make check-spares SPARES_DIR=... SPARES_USED=...``).
+A named spare must then drive a net and have an input off its ties, and is
+counted as in use. A spare named but not in use fails the check, as does
+any other spare with an input off its ties or an output in use.
