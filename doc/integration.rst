@@ -527,8 +527,10 @@ leaf nets whose drivers lie within 100 um of the two spare flip-flops, 15
 already drive 8 sinks. The flip-flops join clknet_leaf_38_sys_clk_regs
 (6 sinks before, 15 um from its driver) and clknet_leaf_43_sys_clk_regs
 (7 sinks before, 24 um away), the nearest leaves with room. Their resets
-join two reset nets of the register file, driven by the sys reset stage,
-and their scan enables the nearest scan enable nets with room.
+join two buffered reset nets of the register file (net23691 and net23688,
+now 8 and 7 loads), and sign-off's equivalence check proves each
+flip-flop's reset equal to the sys domain's reset of the patched RTL.
+Their scan enables join the nearest scan enable nets with room.
 
 11.2 Gates and spares
 ---------------------
