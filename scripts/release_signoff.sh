@@ -46,7 +46,7 @@ for step in "${order[@]}"; do
   echo "=== $step: $command"
   $command 2>&1 | tee "$logs/$step.log"
   status=${PIPESTATUS[0]}
-  if [[ $step == signoff-* ]] && [ "$(tail -1 "$logs/$step.log")" != "SIGNOFF PASS" ]; then
+  if [[ $step == signoff-* ]] && [[ "$(tail -1 "$logs/$step.log")" != "SIGNOFF PASS "* ]]; then
     status=1
   fi
   if [ "$status" -eq 0 ]; then
