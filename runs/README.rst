@@ -30,6 +30,7 @@ r11a     (3)       ECO, GDS   +0.373            +0.035           not measured   
 r11c     (3)       ECO, GDS   +0.373            +0.045           not measured    (ECO)       0, 0          882,340, 57.8%
 r11d     (3)       ECO, GDS   +0.373            +0.079           0.447 ns        (ECO)       0, 0          882,410, 57.8%
 r11      6344e51   ECO, GDS   +0.373            +0.079           0.447 ns        (ECO)       0, 0          882,410, 57.8%
+r12      9d0e492   ECO, GDS   +0.373            +0.079           0.447 ns        (ECO)       114 (4), 0    882,410, 57.8%
 =======  ========  =========  ================  ===============  ==============  ==========  ============  ======================
 
 (1) run6 is run5 with the dummy loads moved beside their drivers, the change
@@ -47,15 +48,22 @@ electrical, grid, IR and frozen, r11c and r11d passed every check but the
 record. r11 is ``make signoff`` at 6344e51 in a clean checkout, release 1.1,
 judged by ``signoff run signoff/qtr_r11.toml -D variant=r11``.
 
+(4) r12 is ECO 1.2, a metal-only change on r11's database, judged by
+``signoff run signoff/qtr_r12.toml -D variant=r12`` (runs/r12.rst), first
+in the working checkout. ``make signoff`` at 9d0e492 rebuilt it byte for
+byte in a clean checkout, where ``signoff run --release`` passed on it. The router's 114 markers are its non-default rule's spacing
+between clock nets, untouched by the change, and the supply rails. The
+KLayout deck found none.
+
 Setup is sign-off's at the slow corner in func and hold the worst corner's,
 with the number of failing endpoints; rx skew is scripts/clock_report.tcl on
 sign-off's extraction. run4 to run7 were judged with ``--only`` on the timing
 and layout checks their records name. The die is the frozen outline,
 2049.12 x 1462.86 um, from run3 on. The records are base.rst, run3.rst,
 eco1.rst, run4.rst, run5.rst (run5 and run6), run7.rst, eco.rst, eco4.rst
-(eco2 to eco4), release.rst and r11.rst (r11a to r11), with pictures in the run's folder (congestion
+(eco2 to eco4), release.rst, r11.rst (r11a to r11) and r12.rst, with pictures in the run's folder (congestion
 maps for run4, run5 and run7).
 correlation.rst compares the flow's parasitics with sign-off's extraction, and
 campaign.rst records the stop and restart campaign and the mutants it
 answers. runs/signoff.csv holds the figures of the recorded sign-off runs of
-release (rows qtr) and r11 (rows qtr_r11).
+release (rows qtr), r11 (rows qtr_r11) and r12 (rows qtr_r12).

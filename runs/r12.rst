@@ -242,7 +242,75 @@ at the pins, by the reasoning below. This was not proved formally.
   LOST_SEEN becomes 1 only on an edge with the loss at 1, which clears the
   arm.
 
-6 Not run and weaknesses
+6 Release run
+=============
+
+``make signoff`` at commit 9d0e492 in a clean checkout, with the default
+settings (NUM_CORES 8, SIGNOFF_JOBS 12), built run7, release 1.0's ECO,
+ECO 1.1 and ECO 1.2 from the RTL in 95 minutes (ECO 1.2 with the same six
+trials, 22 minutes). The rebuilt databases equal the working checkout's
+byte for byte: 6_final.odb of eco (1fb90235...), r11 (fdc465bd...) and r12
+(f78c864d...), and r12's 6_final.v (f1e0dbe6...). The GDS files differ
+only in the time stamps of their records.
+
+The steps that followed are listed below (logs build/release_signoff).
+
+==================  ========================================================================
+Step                Result
+==================  ========================================================================
+signoff-1.0         SIGNOFF PASS qtr: 30 passed, counted as failed (see below)
+views, check-views  passed for 1.0
+measure-1.0         8 passed, 0 failed
+signoff-1.1         SIGNOFF PASS qtr_r11: 31 passed, counted as failed (see below)
+views, check-views, passed for 1.1
+check-spares,
+measure-1.1
+signoff-1.2         SIGNOFF ERROR: build/signoff/qtr-r12 held files that signoff did not
+                    write (a copy of the extraction put there for the measurements run by
+                    hand beside it, below)
+views-1.2           passed, on that copy
+check-views-1.2     failed, with no sign-off report in build/signoff/qtr-r12
+check-spares-1.2    passed
+measure-1.2         stopped at 22:50, after the four-state simulation, since the same step
+antenna-1.2         had passed by hand on the same database (below); antenna-1.2 not reached
+==================  ========================================================================
+
+scripts/release_signoff.sh compared the last line of a sign-off with the
+exact text 'SIGNOFF PASS', while sign-off ends it with the configuration
+and the counts, so every passing sign-off step was counted as failed. Commit
+b21969c matches the line's beginning instead. The run therefore shows the
+summary line and the non-zero exit working, and the verdict of a passing
+step wrong.
+
+``signoff run signoff/qtr_r12.toml -j 6 -D variant=r12 --release`` on the
+clean checkout's r12 database at 9d0e492, started once ``make eco-r12`` and
+``make r12-synth`` had ended and run beside make signoff's later steps,
+ended in SIGNOFF PASS with nothing open:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  goals        11 of 11 items passed
+   PASS  record       26 of 26 items passed
+   SIGNOFF PASS qtr_r12: 31 passed; not applicable: rebuilt, levels, faults
+
+Beside it, on the same database and checkout, ``make antenna-strict``
+(ANTENNA PASS: 0 gate shapes marked), ``make views VARIANT=r12`` and ``make
+check-views`` with the --release run's extraction (663, 663 and 664 port
+checks within tolerance), ``make check-spares`` with the used spares (22
+in use as named) and ``scripts/measure.sh r12`` (8 passed, 0 failed, idle
+power 6.06%) passed.
+
+In the same checkout, brought to b21969c (which changes only
+scripts/release_signoff.sh and documents) with its build kept, ``make
+signoff RELEASE_STEPS="signoff-1.2 views-1.2 check-views-1.2
+check-spares-1.2"`` found every stage unchanged and ended with
+``SIGNOFF PASS qtr_r12: 31 passed``, ``release_signoff: all 4 steps
+passed`` and exit status 0. A full ``make signoff`` of all three releases
+from a clean checkout at b21969c or later was not run.
+
+7 Not run and weaknesses
 ========================
 
 - The kit's extra DRC rules were not run (sign-off leaves them out above
