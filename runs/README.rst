@@ -51,9 +51,10 @@ judged by ``signoff run signoff/qtr_r11.toml -D variant=r11``.
 (4) r12 is ECO 1.2, a metal-only change on r11's database, judged by
 ``signoff run signoff/qtr_r12.toml -D variant=r12`` (runs/r12.rst), first
 in the working checkout. ``make signoff`` at 9d0e492 rebuilt it byte for
-byte in a clean checkout, where ``signoff run --release`` passed on it. The router's 114 markers are its non-default rule's spacing
-between clock nets, untouched by the change, and the supply rails. The
-KLayout deck found none.
+byte in a clean checkout, where ``signoff run --release`` passed on it.
+The router's 114 markers are its non-default rule's spacing between clock
+nets, untouched by the change, and the supply rails. The KLayout deck found
+none.
 
 Setup is sign-off's at the slow corner in func and hold the worst corner's,
 with the number of failing endpoints; rx skew is scripts/clock_report.tcl on

@@ -86,12 +86,15 @@ ID 0x51540100, have no LOST_SEEN, and answer a STATUS write with an error.
 
 ## Targets and results
 
-The requirements' targets against run r12 (release 1.2, `make signoff` at
-9d0e492), with release 1.1's figures from run r11 (6344e51) beside them.
-Timing, power and IR drop are sign-off's, with its extraction at each corner
-(maximum RC at slow, minimum at fast). Skew and insertion are
-scripts/clock_report.tcl on sign-off's extraction. The other own figures are
-from `scripts/measure.sh r12` in the same `make signoff`. The stop and restart
+The requirements' targets against run r12 (release 1.2, its database built
+by `make signoff` at 9d0e492 in a clean checkout), with release 1.1's figures
+from run r11 (6344e51) beside them. Timing, power and IR drop are sign-off's,
+from `signoff run --release` at 9d0e492 on that database, with its extraction
+at each corner (maximum RC at slow, minimum at fast). Skew and insertion are
+scripts/clock_report.tcl on that extraction. The other own figures are from
+`scripts/measure.sh r12`, run by hand in the same checkout beside `make
+signoff`, whose own measure step for release 1.2 was stopped (runs/r12.rst,
+section 6). The stop and restart
 figures are from the campaign of release 1.2's testbench on its patched RTL
 (`make r12-campaign`, runs/r12.rst) and, for the netlist, from the campaign on
 release 1.0's netlist (doc/measurements.rst), whose logic ECO 1.2 changes only
@@ -114,7 +117,7 @@ in the register file.
 | stopped rx_clk flagged | 200 ns | worst 140.0 ns over 2,521 random-phase stops (campaign, patched RTL); 139.5 ns over 378 stops on release 1.0's netlist | 140.0 ns (RTL) | met |
 | running again after rx_clk returns | 32 cycles | worst 32 cycles (stop over a por_n pulse), 30 otherwise | 32, 29 otherwise | met |
 | no write or report lost | none | none (campaign with 242 flag clears, and twelve bench runs on the RTL and both netlists) | none | met |
-| loss seen between two reads of STATUS | every loss | LOST_SEEN set by every stop, kept by a stop between the arming read and the clear, by a repeated clear and at LOST_COUNT 65,535 (+test=lost_flag) | not seen once LOST_COUNT saturates | met |
+| loss seen between two reads of STATUS | every loss | LOST_SEEN set by every stop, kept by a stop between the arming read and the clear, by a repeated clear (+test=lost_flag) and at LOST_COUNT 65,535 (+saturate, outside sign-off's bench) | not seen once LOST_COUNT saturates | met |
 | idle power, standard cells | 15% of full load | 6.06% | 6.06% | met |
 | static IR drop per rail | 2.5% | 0.218% VDD (2.61 mV), 0.198% VSS (2.38 mV) | the same | met |
 | starting utilization, aspect | 53%, 1.4:1 | 52.68%, 2049.12 x 1462.86 um die (frozen outline) | the same | met |
