@@ -310,6 +310,12 @@ r12-campaign: r12-src
 # ---------------------------------------------------------------------------
 # Mutants of release 1.2's loss flag logic
 # ---------------------------------------------------------------------------
+# Each case of +test=lost_flag on the patched register file (must pass) and on
+# release 1.1's (must fail), the saturated LOST_COUNT case included
+.PHONY: r12-cases
+r12-cases: r12-src
+	python3 scripts/cases_r12.py --design $(R12_SRC)/design.json --out build/r12/cases --jobs 4
+
 .PHONY: r12-mutants
 
 r12-mutants: r12-src

@@ -697,7 +697,8 @@ The testbench of release 1.2 adds the run below to those of section 10.1.
 ==================  ===========================================================================
 Run                 Content
 ==================  ===========================================================================
-+test=lost_flag     the loss flag: a stop in mid-traffic, reads and a saturated LOST_COUNT, a
++test=lost_flag     the loss flag: a stop in mid-traffic, reads (and, with +saturate, a
+                    saturated LOST_COUNT, which takes minutes of simulation), a
                     clear on the edge of a new loss, a stop between the arming read and the
                     clear, a repeated clear after a new loss, a clear while rx_clk is stopped,
                     a clear without an arming read, each reset alone, the configuration and

@@ -217,10 +217,12 @@ The testbench of release 1.2 was run as below.
 Check                                      Result
 =========================================  ==================================================
 +test=lost_flag, cases a to k, each alone  every case fails on the frozen qtr_regs.sv and
-                                           passes on the patched one
+                                           passes on the patched one (``make r12-cases``,
+                                           below)
 +test=lost_flag +saturate (case b)         passes on the patched RTL: LOST_COUNT reads 65,535
-                                           and a later stop still sets LOST_SEEN (91 s, so
-                                           outside sign-off's bench)
+                                           and a later stop still sets LOST_SEEN; fails on
+                                           the frozen one (about 90 s, so outside sign-off's
+                                           bench; ``make r12-cases``)
 make r12-mutants                           36 of 41 mutants of the new logic caught (87.8%,
                                            at least 85)
 make r12-campaign                          CAMPAIGN PASS: 220 runs, 2,521 rx_clk stops, 233
@@ -230,6 +232,32 @@ make r12-campaign                          CAMPAIGN PASS: 220 runs, 2,521 rx_clk
 
 The campaign's worst flag time is 140.0 ns against 200, and its worst
 restart 32 cycles against 32 (reset_rx), as in release 1.1.
+
+``make r12-cases`` (scripts/cases_r12.py) builds two benches from the
+patched sources, one with the patched qtr_regs.sv and one with release
+1.1's rtl/qtr_regs.sv in its place, and runs each case alone on both; a
+case passes when it passes on the first and fails on the second. At
+commit 2bd0c89 with this script added (Verilator 5.046, 3 jobs, 15
+minutes):
+
+.. code-block:: text
+
+   a            +case=a              patched pass, reference fails: ERROR 11429.2 ns: STATUS reads 00000000, LOST_SEEN should be 1
+   b            +case=b              patched pass, reference fails: ERROR 10219.9 ns: STATUS reads 00000000, LOST_SEEN should be 1
+   g            +case=g              patched pass, reference fails: ERROR 10246.8 ns: register 00 reads 51540100, expected 51540102
+   j            +case=j              patched pass, reference fails: ERROR 7870.2 ns: lost_flag case j, ID: register 00 reads 51540100 (error 0), expected 5154
+   b saturated  +case=b +saturate    patched pass, reference fails: ERROR 16397105.7 ns: STATUS reads 00000000, LOST_SEEN should be 1
+   CASES PASS: 12 of 12 cases pass on build/r12/src/rtl/qtr_regs.sv and fail on rtl/qtr_regs.sv
+
+(the rows of cases c to f, h, i and k are like b's). Seven cases fail on
+release 1.1's register file at the same first read of STATUS after a stop,
+so this shows that each case needs the flag, not which of its rules the
+case isolates; the mutants above judge the rules. The saturated case
+fails only after LOST_COUNT has reached 65,535, at 16.4 ms. Given the
+patched register file as the reference too (``--reference
+build/r12/src/rtl/qtr_regs.sv``), the script ended ``CASES FAIL: 0 of 12
+cases pass ... not so: a, b, c, d, e, f, g, h, i, j, k, b saturated`` with
+exit status 1.
 
 The five surviving mutants of the new logic are believed to change nothing
 at the pins, by the reasoning below. This was not proved formally.
@@ -325,7 +353,8 @@ from a clean checkout at b21969c or later was not run.
 - por_n is the only reset input, so each domain's reset alone is made by
   holding the other domains' clocks stopped across por_n.
 - The saturated LOST_COUNT case runs only with +saturate, outside
-  sign-off's bench, and was not run on the frozen RTL.
+  sign-off's bench and CI (``make r12-cases`` runs it on the patched and
+  the frozen register file).
 - Spares are chosen greedily by distance, and four of them lie 100 to
   160 um from the middle of their inputs and loads. Trials showed that
   release 1.1's wires cover the output pins of some spares.

@@ -75,8 +75,12 @@ PORT = re.compile(r"^\s*(input|output)\s+logic\s*(\[[^\]]+\])?\s*(\w+)", re.M)
 PARAMETER = re.compile(r"parameter\s+int\s+(\w+)")
 
 
+# The verdict's word; scripts/cases_r12.py, which shares the bench build, sets its own
+VERDICT = "MUTANTS"
+
+
 def fail(message):
-    print(f"MUTANTS FAIL: {message}")
+    print(f"{VERDICT} FAIL: {message}")
     sys.exit(1)
 
 
@@ -157,10 +161,9 @@ def build(design, bank, out, jobs):
                "--x-initial", "unique", "--x-assign", "unique", "--top-module", bench["top"],
                "-Mdir", f"{out}/obj", "-j", str(jobs), "--threads", "1", "-o", "bench"]
     command += models + files + bench["files"]
-    print(f"mutants_r12: building {len(MUTANTS)} mutants of {REGS} into one bench")
     with open(f"{out}/build.log", "w") as log:
         if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
-            fail(f"the mutants do not build, see {out}/build.log")
+            fail(f"the bench does not build, see {out}/build.log")
     return f"{out}/obj/bench"
 
 
@@ -214,6 +217,7 @@ def main():
     bank, places = mutated_bank(text)
     with open(f"{args.out}/{REGS}", "w") as file:
         file.write(bank)
+    print(f"mutants_r12: building {len(MUTANTS)} mutants of {REGS} into one bench")
     binary = build(design, f"{args.out}/{REGS}", args.out, args.jobs)
     period = design["clocks"][0]["period_ns"]
 

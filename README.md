@@ -152,8 +152,8 @@ Open and not run:
   gate's test enable stuck at 1, would show only in idle power.
 - A set and a clear of LOST_SEEN on one sys_clk edge are checked only by their
   result, and an arming read on the last edge of a loss by no case of its own
-  (runs/r12.rst, section 6). The saturated LOST_COUNT case runs only with
-  +saturate, outside sign-off's bench.
+  (runs/r12.rst, section 7). The saturated LOST_COUNT case runs only with
+  +saturate, outside sign-off's bench and CI, in `make r12-cases`.
 - The router reports 114 spacing markers of its non-default clock rule against
   the supply rails on nets that ECO 1.2 did not touch, and writes 46 of those
   clock nets back without their TAPER marks, with the same shapes. The KLayout
@@ -193,6 +193,7 @@ a line `N passed, N failed`. Other targets:
 | `make signoff` | the flow and all three releases: the whole `signoff run` of release 1.0 (`signoff/qtr.toml`), 1.1 (`signoff/qtr_r11.toml`) and 1.2 (`signoff/qtr_r12.toml`), the views of each with their checks, `make check-spares` of 1.1 and 1.2, `scripts/measure.sh` of each and the stricter antenna deck on 1.2. Every step runs after a failure, and make exits non-zero with one line naming the failed steps (`RELEASE_STEPS` picks steps of scripts/release_signoff.sh) |
 | `make campaign`, `make r12-campaign` | the stop and restart campaign over 20 seeds a scenario (scripts/campaign.py), on the frozen and on release 1.2's patched sources |
 | `make r12-mutants` | the mutants of release 1.2's loss flag logic (scripts/mutants_r12.py) |
+| `make r12-cases` | each case of +test=lost_flag, the saturated LOST_COUNT case included, on the patched register file (must pass) and release 1.1's (must fail) (scripts/cases_r12.py) |
 
 A stage runs again only when the content of its inputs changes. `build/` holds
 every result and is never committed.
