@@ -199,7 +199,8 @@ listed below in the same form.
        Every edge with pnt_rx_lost at 1 sets the flag and disarms the clear,
        and a clear spends the arm.
      - +test=lost_flag (stop between the arming read and the write, repeated
-       write after a loss, clear during a stop); make r12-mutants
+       write after a loss, clear during a stop); make r12-mutants; make
+       r12-cases (each case fails on release 1.1's register file)
    * - DR16
      - A sign-off configuration of release 1.2 that includes qtr.toml
        inherits its design and files, so it would run the release 1.0 bench

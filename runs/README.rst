@@ -30,7 +30,7 @@ r11a     (3)       ECO, GDS   +0.373            +0.035           not measured   
 r11c     (3)       ECO, GDS   +0.373            +0.045           not measured    (ECO)       0, 0          882,340, 57.8%
 r11d     (3)       ECO, GDS   +0.373            +0.079           0.447 ns        (ECO)       0, 0          882,410, 57.8%
 r11      6344e51   ECO, GDS   +0.373            +0.079           0.447 ns        (ECO)       0, 0          882,410, 57.8%
-r12      9d0e492   ECO, GDS   +0.373            +0.079           0.447 ns        (ECO)       114 (4), 0    882,410, 57.8%
+r12      2bd0c89   ECO, GDS   +0.373            +0.079           0.447 ns        (ECO)       114 (4), 0    882,410, 57.8%
 =======  ========  =========  ================  ===============  ==============  ==========  ============  ======================
 
 (1) run6 is run5 with the dummy loads moved beside their drivers, the change
@@ -51,7 +51,9 @@ judged by ``signoff run signoff/qtr_r11.toml -D variant=r11``.
 (4) r12 is ECO 1.2, a metal-only change on r11's database, judged by
 ``signoff run signoff/qtr_r12.toml -D variant=r12`` (runs/r12.rst), first
 in the working checkout. ``make signoff`` at 9d0e492 rebuilt it byte for
-byte in a clean checkout, where ``signoff run --release`` passed on it.
+byte in a clean checkout, where ``signoff run --release`` passed on it, and
+``make signoff`` at 2bd0c89 in another clean checkout rebuilt it again,
+signed off all three releases and exited 0 (release 1.2's run of record).
 The router's 114 markers are its non-default rule's spacing between clock
 nets, untouched by the change, and the supply rails. The KLayout deck found
 none.

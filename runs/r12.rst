@@ -122,17 +122,17 @@ scripts/eco_paths.tcl reports the worst path into each register that the
 change feeds or adds, and from the new flip-flops, with sign-off's
 extraction and the func constraints. sys_clk has a 20 ns period.
 
-=================================  ==================  ===================  ==================
-Endpoint                           Setup, slow         Hold, slow           Hold, fast
-=================================  ==================  ===================  ==================
-lost_seen (spare_regs_3_sys_flop_0)  +14.789 ns        +1.001 ns            +0.360 ns
-lost_armed (spare_regs_3_sys_flop_1) +14.618 ns        +1.066 ns            +0.377 ns
-u_regs.sys_ack_error                 +15.294 ns        +1.142 ns            +0.406 ns
-u_regs.sys_ack_rdata[1]              +14.004 ns        +1.113 ns            +0.394 ns
-u_regs.sys_ack_rdata[3]              +14.010 ns        +0.939 ns            +0.309 ns
-scan input of bank_dec_latency[2]    .                 +0.696 ns            +0.237 ns
-scan input of lost_armed             .                 +0.633 ns            +0.198 ns
-=================================  ==================  ===================  ==================
+====================================  ==================  ===================  ==================
+Endpoint                              Setup, slow         Hold, slow           Hold, fast
+====================================  ==================  ===================  ==================
+lost_seen (spare_regs_3_sys_flop_0)   +14.789 ns          +1.001 ns            +0.360 ns
+lost_armed (spare_regs_3_sys_flop_1)  +14.618 ns          +1.066 ns            +0.377 ns
+u_regs.sys_ack_error                  +15.294 ns          +1.142 ns            +0.406 ns
+u_regs.sys_ack_rdata[1]               +14.004 ns          +1.113 ns            +0.394 ns
+u_regs.sys_ack_rdata[3]               +14.010 ns          +0.939 ns            +0.309 ns
+scan input of bank_dec_latency[2]     .                   +0.696 ns            +0.237 ns
+scan input of lost_armed              .                   +0.633 ns            +0.198 ns
+====================================  ==================  ===================  ==================
 
 The worst setup paths of the block are those of release 1.1. Its worst func
 path at slow is the same lane 2 correlator path, 0.04 ps later.
@@ -198,6 +198,23 @@ clock-pin transition by 0.1 ps. Setup at
 slow in func is 0.04 ps worse, on a path that the change does not touch.
 The other figures are the same to the digits shown.
 
+The setup difference was traced in the release run of section 6, by
+comparing the path in sign-off's setup reports of r11 and r12 (func, slow)
+and the nets' total capacitance in their slow extractions. Of the worst
+path's cells none changed; its launch and capture clock arrivals are each
+about 0.2 ps earlier in r12, and the common-path pessimism credit 0.1 ps
+lower. On its rx_clk tree, clknet_0_rx_clk and
+clknet_1_1_1_g_lane[2].u_align.clk_regs are two of the 46 nets that the
+router wrote back with the same shapes but without TAPER marks, and
+extract 0.3 fF lower (46.41 to 46.10 fF and 54.80 to 54.52 fF); the lane 2
+nets clknet_4_10_0 and clknet_leaf_91 keep their wires but run within 10
+um of the change's new wires, and extract 0.48 and 0.06 fF higher. In all,
+1,579 of r12's 58,300 nets are new (20) or extract differently, 1,241 of
+them by less than 0.1 fF; all 46 TAPER-only nets are among them. Their
+segment ends lie 163 and 180 um from the nearest of the change's, but
+whether the missing TAPER marks or coupling to the change's wires make
+their difference was not separated.
+
 5 Own checks
 ============
 
@@ -237,7 +254,7 @@ restart 32 cycles against 32 (reset_rx), as in release 1.1.
 patched sources, one with the patched qtr_regs.sv and one with release
 1.1's rtl/qtr_regs.sv in its place, and runs each case alone on both; a
 case passes when it passes on the first and fails on the second. At
-commit 2bd0c89 with this script added (Verilator 5.046, 3 jobs, 15
+commit 8cd1ae9, which adds the script (Verilator 5.046, 3 jobs, 15
 minutes):
 
 .. code-block:: text
@@ -273,8 +290,45 @@ at the pins, by the reasoning below. This was not proved formally.
 6 Release run
 =============
 
-``make signoff`` at commit 9d0e492 in a clean checkout, with the default
-settings (NUM_CORES 8, SIGNOFF_JOBS 12), built run7, release 1.0's ECO,
+The run of record is ``make signoff`` in a clean checkout of commit
+2bd0c89, its build folder empty, with the default settings (NUM_CORES 8,
+SIGNOFF_JOBS 12), from 00:53 to 04:05 UTC on 24 December 2026; a CI
+trial and the simulations of ``make r12-cases`` ran beside its first 45
+minutes. It built run7, release 1.0's ECO, ECO 1.1 and ECO 1.2 (with the
+same six trials) and the patched RTL's synthesis from the RTL in 89
+minutes, each database byte for byte equal to those of the run below:
+6_final.odb of eco (1fb90235...), r11 (fdc465bd...) and r12
+(f78c864d...), and r12's 6_final.v (f1e0dbe6...).
+Its 15 steps all passed and make exited with status 0:
+
+====================  ========================================================================
+Step                  Result
+====================  ========================================================================
+signoff-1.0           SIGNOFF PASS qtr: 30 passed
+views, check-views    passed for 1.0
+measure-1.0           8 passed, 0 failed
+signoff-1.1           SIGNOFF PASS qtr_r11: 31 passed
+views, check-views,   passed for 1.1 (check-spares: all 80 passed)
+check-spares,
+measure-1.1
+signoff-1.2           SIGNOFF PASS qtr_r12: 31 passed; not applicable: rebuilt, levels, faults
+views-1.2,            VIEWS PASS: the views agree with each other and with sign-off
+check-views-1.2
+check-spares-1.2      check_floorplan: all 81 passed (22 spares in use as named)
+measure-1.2           8 passed, 0 failed (skew and insertion as in section 5, idle power
+                      6.06%, 8 chains shift)
+antenna-1.2           ANTENNA PASS: 0 gate shapes marked, none over 200
+summary               release_signoff: all 15 steps passed
+====================  ========================================================================
+
+Then ``signoff run signoff/qtr_r12.toml -j 12 -D variant=r12 --release
+--out build/signoff/qtr-r12-release`` on that checkout's database ended in
+SIGNOFF PASS with 31 checks passed and nothing open. The lines of both runs that decide the release are in
+runs/r12/release_run.txt.
+
+An earlier release run is kept below, since it found the fault of the
+step script. ``make signoff`` at commit 9d0e492 in a clean checkout, with
+the default settings (NUM_CORES 8, SIGNOFF_JOBS 12), built run7, release 1.0's ECO,
 ECO 1.1 and ECO 1.2 from the RTL in 95 minutes (ECO 1.2 with the same six
 trials, 22 minutes). The rebuilt databases equal the working checkout's
 byte for byte: 6_final.odb of eco (1fb90235...), r11 (fdc465bd...) and r12
@@ -283,25 +337,25 @@ only in the time stamps of their records.
 
 The steps that followed are listed below (logs build/release_signoff).
 
-==================  ========================================================================
-Step                Result
-==================  ========================================================================
-signoff-1.0         SIGNOFF PASS qtr: 30 passed, counted as failed (see below)
-views, check-views  passed for 1.0
-measure-1.0         8 passed, 0 failed
-signoff-1.1         SIGNOFF PASS qtr_r11: 31 passed, counted as failed (see below)
-views, check-views, passed for 1.1
+====================  ========================================================================
+Step                  Result
+====================  ========================================================================
+signoff-1.0           SIGNOFF PASS qtr: 30 passed, counted as failed (see below)
+views, check-views    passed for 1.0
+measure-1.0           8 passed, 0 failed
+signoff-1.1           SIGNOFF PASS qtr_r11: 31 passed, counted as failed (see below)
+views, check-views,   passed for 1.1
 check-spares,
 measure-1.1
-signoff-1.2         SIGNOFF ERROR: build/signoff/qtr-r12 held files that signoff did not
-                    write (a copy of the extraction put there for the measurements run by
-                    hand beside it, below)
-views-1.2           passed, on that copy
-check-views-1.2     failed, with no sign-off report in build/signoff/qtr-r12
-check-spares-1.2    passed
-measure-1.2         stopped at 22:50, after the four-state simulation, since the same step
-antenna-1.2         had passed by hand on the same database (below); antenna-1.2 not reached
-==================  ========================================================================
+signoff-1.2           SIGNOFF ERROR: build/signoff/qtr-r12 held files that signoff did not
+                      write (a copy of the extraction put there for the measurements run by
+                      hand beside it, below)
+views-1.2             passed, on that copy
+check-views-1.2       failed, with no sign-off report in build/signoff/qtr-r12
+check-spares-1.2      passed
+measure-1.2           stopped at 22:50, after the four-state simulation, since the same step
+antenna-1.2           had passed by hand on the same database (below); antenna-1.2 not reached
+====================  ========================================================================
 
 scripts/release_signoff.sh compared the last line of a sign-off with the
 exact text 'SIGNOFF PASS', while sign-off ends it with the configuration
@@ -335,8 +389,8 @@ scripts/release_signoff.sh and documents) with its build kept, ``make
 signoff RELEASE_STEPS="signoff-1.2 views-1.2 check-views-1.2
 check-spares-1.2"`` found every stage unchanged and ended with
 ``SIGNOFF PASS qtr_r12: 31 passed``, ``release_signoff: all 4 steps
-passed`` and exit status 0. A full ``make signoff`` of all three releases
-from a clean checkout at b21969c or later was not run.
+passed`` and exit status 0. The full run from a clean checkout is the run
+of record above.
 
 7 Not run and weaknesses
 ========================

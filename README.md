@@ -13,7 +13,7 @@ level, `qtr`, on IHP SG13G2 with ten two-port SRAMs, at 137.5 MHz on rx_clk,
 
 ## Release 1.2
 
-Release 1.2 is commit 9d0e492, ID register 0x51540102. It adds a sticky loss
+Release 1.2 is commit 2bd0c89, ID register 0x51540102. It adds a sticky loss
 flag, STATUS bit 3 (LOST_SEEN), which records every loss of rx_clk, also once
 LOST_COUNT has saturated, and is cleared by a ring write of 1 only after a read
 that returned it at 1 and with no loss since (doc/interface.rst, section 7.5).
@@ -25,19 +25,19 @@ RTL, testbench and design description changes are the patches in eco/r12,
 applied by `make r12-src` to a copy in build/r12/src, so the frozen files of
 releases 1.0 and 1.1 stay as they were.
 
-`make signoff` at 9d0e492 in a clean checkout rebuilt releases 1.0, 1.1 and
-1.2 from the RTL, each database byte for byte equal to the working
-checkout's, and judged releases 1.0 and 1.1 with **SIGNOFF PASS** (30 and 31
-checks). It did not exit 0. Its step script took a passing sign-off for a
-failure (fixed in b21969c), and its release 1.2 sign-off stopped because a
-measurement run beside it had put files in its output folder (runs/r12.rst,
-section 6). On that checkout's release 1.2 database, `signoff run
-signoff/qtr_r12.toml --release` ended in **SIGNOFF PASS** with 31 checks
-passed and nothing open. `make antenna-strict`, `make views` with `make
-check-views`, `make check-spares` and `scripts/measure.sh r12` passed on
-the same database. In the same checkout at b21969c, `make signoff
-RELEASE_STEPS="signoff-1.2 views-1.2 check-views-1.2 check-spares-1.2"` then
-exited 0 with SIGNOFF PASS on release 1.2.
+`make signoff` in a clean checkout of commit 2bd0c89 (its build folder
+empty) rebuilt releases 1.0, 1.1 and 1.2 from the RTL, each database byte
+for byte equal to those of the earlier builds (runs/r12.rst, section 6),
+ran all 15 steps of the three releases and exited 0 with
+`release_signoff: all 15 steps passed`: **SIGNOFF PASS** on release 1.0
+(30 checks), 1.1 (31) and 1.2 (`signoff/qtr_r12.toml`, 31, equivalence
+proved against the patched RTL's synthesis), with their views, view checks,
+spare checks, measurements and the stricter antenna deck passing. On that
+database, `signoff run signoff/qtr_r12.toml --release` ended in
+**SIGNOFF PASS** (31 checks passed, nothing open). Excerpts of both are in
+runs/r12/release_run.txt. The commits after 2bd0c89 add `make r12-cases`
+(scripts/cases_r12.py), move a message in scripts/mutants_r12.py and change
+documents and signoff/pending's text; none is read by the release's build.
 
 ## Release 1.1
 
@@ -87,14 +87,13 @@ ID 0x51540100, have no LOST_SEEN, and answer a STATUS write with an error.
 ## Targets and results
 
 The requirements' targets against run r12 (release 1.2, its database built
-by `make signoff` at 9d0e492 in a clean checkout), with release 1.1's figures
+by `make signoff` at 2bd0c89 in a clean checkout), with release 1.1's figures
 from run r11 (6344e51) beside them. Timing, power and IR drop are sign-off's,
-from `signoff run --release` at 9d0e492 on that database, with its extraction
-at each corner (maximum RC at slow, minimum at fast). Skew and insertion are
-scripts/clock_report.tcl on that extraction. The other own figures are from
-`scripts/measure.sh r12`, run by hand in the same checkout beside `make
-signoff`, whose own measure step for release 1.2 was stopped (runs/r12.rst,
-section 6). The stop and restart
+from that run's sign-off of release 1.2 and the `signoff run --release`
+after it, with its extraction at each corner (maximum RC at slow, minimum at
+fast). Skew and insertion are scripts/clock_report.tcl on that extraction,
+and the other own figures are from the same run's `scripts/measure.sh r12`
+step. The stop and restart
 figures are from the campaign of release 1.2's testbench on its patched RTL
 (`make r12-campaign`, runs/r12.rst) and, for the netlist, from the campaign on
 release 1.0's netlist (doc/measurements.rst), whose logic ECO 1.2 changes only
@@ -134,11 +133,6 @@ runs/README.rst.
 
 Open and not run:
 
-- `make signoff` from a clean checkout has not yet exited 0 with all three
-  releases signed off in one run. The run at 9d0e492 met the step script's
-  verdict fault fixed in b21969c and a stopped release 1.2 sign-off
-  (runs/r12.rst, section 6). Its next run from a clean checkout is the
-  release's closing step.
 - The kit's extra DRC rules were not run: sign-off leaves them out above 10,000
   cells. The main rules pass.
 - The requirements' 33,000 cells were an estimate. K is at its lowest accepted
@@ -158,6 +152,12 @@ Open and not run:
   the supply rails on nets that ECO 1.2 did not touch, and writes 46 of those
   clock nets back without their TAPER marks, with the same shapes. The KLayout
   deck finds no marker. Release 1.1 had none in the router's view.
+- Release 1.2 is slightly worse than release 1.1 on three figures, all within
+  their limits (signoff/pending, r12_against_r11): sys_clk skew (+1 ps, the two
+  new sinks), clock-pin slew (+0.1 ps) and setup at slow in func (-0.04 ps, on
+  an untouched path whose clock nets extract 0.06 to 0.5 fF differently: two
+  run near the change's wires, and two were written back without their TAPER
+  marks, a cause not separated from coupling; runs/r12.rst, section 4).
 - Against release 1.0, release 1.1 and 1.2 are slightly worse on setup at slow,
   rx_clk skew, clock-pin slew, SRAM output load and IR drop, all within their
   limits (signoff/pending, r11_against_release).
