@@ -36,8 +36,9 @@ spare checks, measurements and the stricter antenna deck passing. On that
 database, `signoff run signoff/qtr_r12.toml --release` ended in
 **SIGNOFF PASS** (31 checks passed, nothing open). Excerpts of both are in
 runs/r12/release_run.txt. The commits after 2bd0c89 add `make r12-cases`
-(scripts/cases_r12.py), move a message in scripts/mutants_r12.py and change
-documents and signoff/pending's text; none is read by the release's build.
+(scripts/cases_r12.py), move a message in scripts/mutants_r12.py, change
+documents and reword a row of signoff/pending; none changes what the
+release's build makes.
 
 ## Release 1.1
 
