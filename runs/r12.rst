@@ -323,8 +323,8 @@ summary               release_signoff: all 15 steps passed
 
 Then ``signoff run signoff/qtr_r12.toml -j 12 -D variant=r12 --release
 --out build/signoff/qtr-r12-release`` on that checkout's database ended in
-SIGNOFF PASS with 31 checks passed and nothing open. The lines of both runs that decide the release are in
-runs/r12/release_run.txt.
+SIGNOFF PASS with 31 checks passed and nothing open. The lines of both
+runs that decide the release are in runs/r12/release_run.txt.
 
 An earlier release run is kept below, since it found the fault of the
 step script. ``make signoff`` at commit 9d0e492 in a clean checkout, with
