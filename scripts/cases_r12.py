@@ -9,7 +9,6 @@
 # place. A case passes this check when it passes on the first bench and fails
 # on the second, so that it is seen to detect the missing change.
 import argparse
-import json
 import os
 import shutil
 import sys
@@ -35,29 +34,19 @@ def main():
     args = parser.parse_args()
     os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
-    try:
-        with open(args.design) as file:
-            design = json.load(file)
-    except (OSError, ValueError) as error:
-        fail(f"cannot read {args.design}: {error}")
-    runs = [entry for entry in design["bench"]["plusargs"] if "+test=lost_flag" in entry.split()]
-    if len(runs) != 1:
-        fail(f"{args.design} has {len(runs)} runs of +test=lost_flag, not one")
-    regs = [path for path in design["files"] if os.path.basename(path) == mutants_r12.REGS]
-    if len(regs) != 1:
-        fail(f"{args.design} names {mutants_r12.REGS} {len(regs)} times")
+    design, run, regs_file = mutants_r12.read_design(args.design)
     if not os.path.isfile(args.reference):
         fail(f"no file {args.reference}")
     period = design["clocks"][0]["period_ns"]
 
     shutil.rmtree(args.out, ignore_errors=True)
     benches = {}
-    for name, regs_file in (("patched", regs[0]), ("reference", args.reference)):
+    for name, bank in (("patched", regs_file), ("reference", args.reference)):
         os.makedirs(f"{args.out}/{name}/runs")
-        print(f"cases_r12: building the bench with {regs_file}")
-        benches[name] = mutants_r12.build(design, regs_file, f"{args.out}/{name}", args.jobs)
+        print(f"cases_r12: building the bench with {bank}")
+        benches[name] = mutants_r12.build(design, bank, f"{args.out}/{name}", args.jobs)
 
-    jobs = [(name, number, letter, f"{runs[0]} {extra}")
+    jobs = [(name, number, letter, f"{run} {extra}")
             for name in benches for number, (letter, extra) in enumerate(CASES)]
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         outcomes = list(pool.map(
@@ -76,7 +65,7 @@ def main():
         rows.append(f"{letter:<12} {extra:<20} patched {'pass' if patched else 'FAIL'}, "
                     f"reference {'pass' if reference else 'fails'}: "
                     f"{(patched_text if not patched else reference_text)[:90]}")
-    summary = (f"{len(CASES) - len(misses)} of {len(CASES)} cases pass on {regs[0]} and fail on {args.reference}"
+    summary = (f"{len(CASES) - len(misses)} of {len(CASES)} cases pass on {regs_file} and fail on {args.reference}"
                + (f"; not so: {', '.join(misses)}" if misses else ""))
     with open(f"{args.out}/summary.txt", "w") as file:
         file.write("\n".join(rows) + "\n" + summary + "\n")

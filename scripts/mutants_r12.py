@@ -186,6 +186,25 @@ def one_run(binary, plusargs, period, number, out):
     return number, passed, errors[0] if errors else (verdicts[-1] if verdicts else f"exit {code}")
 
 
+def read_design(path, run=None):
+    """The design description, the plusargs of its one +test=lost_flag run (unless
+    run is given) and the path of its register file; fails on anything else."""
+    try:
+        with open(path) as file:
+            design = json.load(file)
+    except (OSError, ValueError) as error:
+        fail(f"cannot read {path}: {error}")
+    if not run:
+        runs = [entry for entry in design["bench"]["plusargs"] if "+test=lost_flag" in entry.split()]
+        if len(runs) != 1:
+            fail(f"{path} has {len(runs)} runs of +test=lost_flag, not one")
+        run = runs[0]
+    regs = [file for file in design["files"] if os.path.basename(file) == REGS]
+    if len(regs) != 1:
+        fail(f"{path} names {REGS} {len(regs)} times")
+    return design, run, regs[0]
+
+
 def main():
     parser = argparse.ArgumentParser(description="mutants of release 1.2's loss flag logic")
     parser.add_argument("--design", default="build/r12/src/design.json")
@@ -195,21 +214,8 @@ def main():
     args = parser.parse_args()
     os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
-    try:
-        with open(args.design) as file:
-            design = json.load(file)
-    except (OSError, ValueError) as error:
-        fail(f"cannot read {args.design}: {error}")
-    plusargs = args.run
-    if not plusargs:
-        runs = [entry for entry in design["bench"]["plusargs"] if "+test=lost_flag" in entry.split()]
-        if len(runs) != 1:
-            fail(f"{args.design} has {len(runs)} runs of +test=lost_flag, not one")
-        plusargs = runs[0]
-    regs = [path for path in design["files"] if os.path.basename(path) == REGS]
-    if len(regs) != 1:
-        fail(f"{args.design} names {REGS} {len(regs)} times")
-    with open(regs[0]) as file:
+    design, plusargs, regs_file = read_design(args.design, args.run)
+    with open(regs_file) as file:
         text = file.read()
 
     shutil.rmtree(args.out, ignore_errors=True)
@@ -233,7 +239,7 @@ def main():
     for (number, passed, text), (anchor, old, new, what), line in zip(outcomes[1:], MUTANTS, places):
         caught += not passed
         verdict = "survived" if passed else "caught"
-        rows.append(f"{number:>3}  {regs[0]}:{line:<4} {what:<40} {verdict:<8}  {'' if passed else text}")
+        rows.append(f"{number:>3}  {regs_file}:{line:<4} {what:<40} {verdict:<8}  {'' if passed else text}")
     total = len(MUTANTS)
     percent = 100.0 * caught / total
     summary = f"{caught} of {total} caught ({percent:.1f} %, at least {BAR_PERCENT:.0f}) by '{plusargs}'"

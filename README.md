@@ -36,7 +36,8 @@ spare checks, measurements and the stricter antenna deck passing. On that
 database, `signoff run signoff/qtr_r12.toml --release` ended in
 **SIGNOFF PASS** (31 checks passed, nothing open). Excerpts of both are in
 runs/r12/release_run.txt. The commits after 2bd0c89 add `make r12-cases`
-(scripts/cases_r12.py), move a message in scripts/mutants_r12.py, change
+(scripts/cases_r12.py, which shares scripts/mutants_r12.py's design reading
+and bench build), change
 documents and reword a row of signoff/pending; none changes what the
 release's build makes.
 
