@@ -22,8 +22,8 @@
   "clocks": [
     {
       "port": "rx_clk",
-      "period_ns": 7.272,
-      "target_ns": 7.272
+      "period_ns": 6.666,
+      "target_ns": 6.666
     },
     {
       "port": "sys_clk",
@@ -64,7 +64,8 @@
       "+test=backpressure +seed=7",
       "+test=extremes +seed=8",
       "+test=model",
-      "+test=campaign +seed=9 +stops=11"
+      "+test=campaign +seed=9 +stops=11",
+      "+test=lost_flag +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

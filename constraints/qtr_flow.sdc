@@ -16,7 +16,7 @@ set_input_delay -clock rx_clk 0.0 [get_ports {scan_en scan_mode}]
 
 # Both are pseudo-static, so they are bounded like an asynchronous input rather than
 # timed against rx_clk, which would pair it with the asynchronous clocks
-set_max_delay 7.272 -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
+set_max_delay $rx_period -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
 # A pseudo-static control has no hold relation to any clock
 set_false_path -hold -from [get_ports {scan_en scan_mode}]
 

@@ -2,14 +2,16 @@
 # qtr_func.sdc: functional mode constraints
 # ===========================================================================
 
+source [file join [file dirname [info script]] qtr_grade.sdc]
+
 # ---------------------------------------------------------------------------
 # Clocks
 # ---------------------------------------------------------------------------
-create_clock -name rx_clk   -period 7.272 [get_ports rx_clk]
-create_clock -name sys_clk  -period 20.0  [get_ports sys_clk]
-create_clock -name ring_clk -period 40.0  [get_ports ring_clk]
+create_clock -name rx_clk   -period $rx_period [get_ports rx_clk]
+create_clock -name sys_clk  -period 20.0       [get_ports sys_clk]
+create_clock -name ring_clk -period 40.0       [get_ports ring_clk]
 
-set_clock_uncertainty -setup 0.2182 [get_clocks rx_clk]
+set_clock_uncertainty -setup $rx_setup [get_clocks rx_clk]
 set_clock_uncertainty -setup 0.6    [get_clocks sys_clk]
 set_clock_uncertainty -setup 1.2    [get_clocks ring_clk]
 set_clock_uncertainty -hold  0.05   [all_clocks]
@@ -97,7 +99,7 @@ set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[7]}]
 # ---------------------------------------------------------------------------
 # por_n is asserted asynchronously and released through each domain's reset synchronizer.
 # The bound keeps its wire to the first stages within one rx_clk period.
-set_max_delay 7.272 -ignore_clock_latency -from [get_ports por_n]
+set_max_delay $rx_period -ignore_clock_latency -from [get_ports por_n]
 # An asynchronous input has no hold relation to any clock
 set_false_path -hold -from [get_ports por_n]
 

@@ -23,51 +23,3 @@ qtr,synth_cells,81304
 qtr,throughput_msym_s,550.055
 qtr,timed_endpoints,22616
 qtr,wire_length_um,2.44243e+06
-qtr_r11,bench_cycles,13117
-qtr_r11,bench_full_end_ns,81498
-qtr_r11,bench_full_start_ns,16050
-qtr_r11,bench_idle_end_ns,93603
-qtr_r11,bench_idle_start_ns,85603
-qtr_r11,bench_latency_cycles,8
-qtr_r11,bench_restart_cycles,24
-qtr_r11,bench_rx_lost_clear_ns,106
-qtr_r11,bench_rx_lost_flag_ns,135
-qtr_r11,bench_symbols_per_cycle,4
-qtr_r11,cell_area_um2,882406
-qtr_r11,core_area_um2,2.92207e+06
-qtr_r11,die_area_um2,2.99758e+06
-qtr_r11,excepted_endpoints,758
-qtr_r11,exceptions,31
-qtr_r11,hold_slack_ns,0.078538
-qtr_r11,max_delays_ns,33.09
-qtr_r11,period_ns,7.272
-qtr_r11,power_mw,156.317
-qtr_r11,setup_slack_ns,0.372561
-qtr_r11,synth_cells,81304
-qtr_r11,throughput_msym_s,550.055
-qtr_r11,timed_endpoints,22616
-qtr_r11,wire_length_um,2.4612e+06
-qtr_r12,bench_cycles,13117
-qtr_r12,bench_full_end_ns,81498
-qtr_r12,bench_full_start_ns,16050
-qtr_r12,bench_idle_end_ns,93603
-qtr_r12,bench_idle_start_ns,85603
-qtr_r12,bench_latency_cycles,8
-qtr_r12,bench_restart_cycles,24
-qtr_r12,bench_rx_lost_clear_ns,106
-qtr_r12,bench_rx_lost_flag_ns,135
-qtr_r12,bench_symbols_per_cycle,4
-qtr_r12,cell_area_um2,882406
-qtr_r12,core_area_um2,2.92207e+06
-qtr_r12,die_area_um2,2.99758e+06
-qtr_r12,excepted_endpoints,758
-qtr_r12,exceptions,31
-qtr_r12,hold_slack_ns,0.078673
-qtr_r12,max_delays_ns,33.09
-qtr_r12,period_ns,7.272
-qtr_r12,power_mw,156.323
-qtr_r12,setup_slack_ns,0.372518
-qtr_r12,synth_cells,79873
-qtr_r12,throughput_msym_s,550.055
-qtr_r12,timed_endpoints,22626
-qtr_r12,wire_length_um,2.46381e+06

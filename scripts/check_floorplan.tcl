@@ -52,11 +52,11 @@ proc setting {name} {
 
 # Value of a key in the routing table of the sign-off limits
 proc limit {key} {
-  set file [open signoff/qtr.limits.toml]
+  set file [open signoff/qtr_g600.limits.toml]
   set text [read $file]
   close $file
   if {![regexp -line "^$key\\s*=\\s*\"(\[^\"\]+)\"" $text -> value]} {
-    error "signoff/qtr.limits.toml gives no $key"
+    error "signoff/qtr_g600.limits.toml gives no $key"
   }
   return $value
 }

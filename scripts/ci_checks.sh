@@ -28,32 +28,30 @@ check() {
 
 # Sign-off verdicts are read from the last line, since --only ends in PARTIAL
 signoff_check() {
-  local log=$1
-  shift
-  signoff run signoff/qtr.toml "$@" >"$log" 2>&1
+  local config=$1
+  local log=$2
+  shift 2
+  signoff run "$config" "$@" >"$log" 2>&1
   tail -1 "$log" | grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS)'
 }
 
-# Lock, sources and testbench
-check lock_design_bench signoff_check "$out/function.txt" --only lock,design,bench,coverage,mutants -j 8 --out "$out/function"
-check eco_config signoff validate signoff/qtr_r11.toml
-check eco_config_r12 signoff validate signoff/qtr_r12.toml
+# Lock, sources and testbench, at the 600 Mbaud grade's rx period
+check lock_design_bench signoff_check signoff/qtr_g600.toml "$out/function.txt" \
+  --only lock,design,bench,coverage,mutants -j 8 --out "$out/function"
+check config_600 signoff validate signoff/qtr_g600.toml
+check config_550 signoff validate signoff/qtr.toml
 
-# Release 1.2's patched sources and its testbench on them
-r12_bench() {
-  make --no-print-directory r12-src &&
-    signoff run signoff/qtr_r12.toml --only lock,design,bench -j 8 --out "$out/function_r12" >"$out/function_r12.txt" 2>&1 &&
-    tail -1 "$out/function_r12.txt" | grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS)'
-}
-check r12_design_bench r12_bench
-check r12_mutants python3 scripts/mutants_r12.py --design build/r12/src/design.json --out "$out/mutants_r12" --jobs 8
+# The same RTL and testbench at the 550 Mbaud grade's rx period
+check design_bench_550 signoff_check signoff/qtr.toml "$out/function_550.txt" \
+  --only lock,design,bench -j 8 --out "$out/function_550"
+check flag_mutants python3 scripts/flag_mutants.py --design design.json --out "$out/flag_mutants" --jobs 8
 check model python3 model/test_model.py
 check four_state scripts/four_state.sh "$out/four_state"
 
 # Flow through placement, then the constraints and the floorplan
 check place make place
 check floorplan openroad -no_init -exit scripts/check_floorplan.tcl
-check early signoff_check "$out/early.txt" --early build/flow/results/ihp-sg13g2/qtr/base/3_place.odb --out "$out/early"
+check early signoff_check signoff/qtr_g600.toml "$out/early.txt" --early build/flow/results/ihp-sg13g2/qtr/base/3_place.odb --out "$out/early"
 
 echo "ci: failed checks: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

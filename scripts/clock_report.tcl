@@ -4,7 +4,7 @@
 
 # Run from the repository's root, one corner a session:
 #   QTR_DB=build/flow/results/ihp-sg13g2/qtr/base/6_final.odb QTR_SDC=constraints/qtr_func.sdc \
-#   QTR_SPEF=build/signoff/qtr-base/parasitics/slow_1p08V_125C.spef QTR_CORNER=slow \
+#   QTR_SPEF=build/signoff/qtr_g600-release/parasitics/slow_1p08V_125C.spef QTR_CORNER=slow \
 #     openroad -no_init -threads 4 -exit scripts/clock_report.tcl
 # Without QTR_SPEF the parasitics are estimated from placement.
 

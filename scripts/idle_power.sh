@@ -3,7 +3,7 @@
 # idle_power.sh: idle standard-cell power as a share of full load
 # ===========================================================================
 # Usage: scripts/idle_power.sh [VARIANT] [FOLDER]   (QTR_JOBS: sign-off's jobs, 8 unless set;
-#        QTR_CONFIG: sign-off's configuration, signoff/qtr.toml unless set)
+#        QTR_CONFIG: sign-off's configuration, signoff/qtr_g600.toml unless set)
 # Sign-off's power check simulates the workload run on the final netlist with its
 # extracted parasitics; it is run once for each of the run's two windows, and each
 # window's instance figures are then summed by domain, group and clock gate.
@@ -15,7 +15,7 @@ out=${2:-build/idle_power/$variant}
 mkdir -p "$out"
 
 for window in full idle; do
-  signoff run "${QTR_CONFIG:-signoff/qtr.toml}" --only power -j "${QTR_JOBS:-8}" -D variant="$variant" \
+  signoff run "${QTR_CONFIG:-signoff/qtr_g600.toml}" --only power -j "${QTR_JOBS:-8}" -D variant="$variant" \
     -D power_from="${window}_start_ns" -D power_to="${window}_end_ns" --out "$out/$window" \
     >"$out/$window.log" 2>&1
   if ! grep -qE '^PASS +power' "$out/$window.log"; then

@@ -25,7 +25,7 @@ measure() {
 }
 
 # Clock trees, one corner a session, on sign-off's extraction of that corner
-parasitics=build/signoff/qtr-$variant/parasitics
+parasitics=build/signoff/qtr_g600-$variant/parasitics
 for corner in slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C; do
   measure "clock_${corner%%_*}" env QTR_DB="$results/6_final.odb" QTR_SPEF="$parasitics/$corner.spef" \
     QTR_SDC=constraints/qtr_func.sdc QTR_CORNER="${corner%%_*}" openroad -no_init -threads 4 -exit scripts/clock_report.tcl
@@ -33,13 +33,8 @@ done
 
 measure utilization env QTR_FLOORPLAN_DB="$results/2_floorplan.odb" QTR_DB="$results/6_final.odb" \
   openroad -no_init -exit scripts/utilization.tcl
-# Release 1.2 is judged against its patched sources and its own configuration
 design=design.json
-config=signoff/qtr.toml
-if [ "$variant" = r12 ]; then
-  design=build/r12/src/design.json
-  config=signoff/qtr_r12.toml
-fi
+config=signoff/qtr_g600.toml
 
 measure scan_shift scripts/scan_shift.sh "$results/6_final.odb" "$out/scan_shift"
 measure four_state env QTR_DESIGN="$design" scripts/four_state.sh "$out/four_state"

@@ -4,8 +4,8 @@
 
 # Run once per corner, in a session of its own, because with several corners loaded
 # the fast view takes the slow clock-to-output and hides hold at the next level.
-#   QTR_VARIANT=eco QTR_CORNER=slow QTR_SPEF_DIR=build/signoff/qtr-eco/parasitics \
-#   QTR_VIEWS=build/views/eco openroad -no_init -exit scripts/write_views.tcl
+#   QTR_VARIANT=release QTR_CORNER=slow QTR_SPEF_DIR=build/signoff/qtr_g600-release/parasitics \
+#   QTR_VIEWS=build/views/release openroad -no_init -exit scripts/write_views.tcl
 
 set variant  $::env(QTR_VARIANT)
 set corner   $::env(QTR_CORNER)

@@ -1,8 +1,8 @@
 # ===========================================================================
-# qtr.toml: sign-off configuration of the qtr level
+# qtr.toml: sign-off configuration of the 550 Mbaud grade
 # ===========================================================================
 include = "signoff/qtr.limits.toml"
-design  = "design.json"
+design  = "design_g550.json"
 patience = 4
 
 [vars]
@@ -20,11 +20,11 @@ gds   = "build/flow/results/ihp-sg13g2/qtr/$variant/6_final.gds"
 # ---------------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/qtr_func.sdc"]
+sdc  = ["constraints/qtr_func_g550.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/qtr_shift.sdc"]
+sdc  = ["constraints/qtr_shift_g550.sdc"]
 
 # ---------------------------------------------------------------------------
 # Memories

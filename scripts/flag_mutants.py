@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ===========================================================================
-# mutants_r12.py: mutants of release 1.2's loss flag logic
+# flag_mutants.py: mutants of the loss flag logic
 # ===========================================================================
 import argparse
 import json
@@ -73,9 +73,6 @@ MUTANTS = [
 
 PORT = re.compile(r"^\s*(input|output)\s+logic\s*(\[[^\]]+\])?\s*(\w+)", re.M)
 PARAMETER = re.compile(r"parameter\s+int\s+(\w+)")
-
-
-# The verdict's word; scripts/cases_r12.py, which shares the bench build, sets its own
 VERDICT = "MUTANTS"
 
 
@@ -206,10 +203,10 @@ def read_design(path, run=None):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="mutants of release 1.2's loss flag logic")
-    parser.add_argument("--design", default="build/r12/src/design.json")
+    parser = argparse.ArgumentParser(description="mutants of the loss flag logic")
+    parser.add_argument("--design", default="design.json")
     parser.add_argument("--run", help="plusargs of the run, default the design's +test=lost_flag entry")
-    parser.add_argument("--out", default="build/r12/mutants")
+    parser.add_argument("--out", default="build/flag_mutants")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
     os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
@@ -223,7 +220,7 @@ def main():
     bank, places = mutated_bank(text)
     with open(f"{args.out}/{REGS}", "w") as file:
         file.write(bank)
-    print(f"mutants_r12: building {len(MUTANTS)} mutants of {REGS} into one bench")
+    print(f"flag_mutants: building {len(MUTANTS)} mutants of {REGS} into one bench")
     binary = build(design, f"{args.out}/{REGS}", args.out, args.jobs)
     period = design["clocks"][0]["period_ns"]
 

@@ -1,20 +1,17 @@
 # ===========================================================================
-# qtr_r12.toml: sign-off configuration of ECO release 1.2
+# qtr_g600.toml: sign-off configuration of the 600 Mbaud grade
 # ===========================================================================
-# Release 1.2 changes the RTL, so this file stands alone: the locked limits, the
-# patched copy of the sources (make r12-src) and its synthesis (make r12-synth) as
-# the design and the equivalence reference, and the tables of qtr.toml repeated.
-include = "signoff/qtr.limits.toml"
-design  = "build/r12/src/design.json"
+include = "signoff/qtr_g600.limits.toml"
+design  = "design.json"
 patience = 4
 
 [vars]
-variant    = "r12"
+variant    = "base"
 power_from = "full_start_ns"
 power_to   = "full_end_ns"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/qtr/r12_synth/1_2_yosys.v"
+synth = "build/flow/results/ihp-sg13g2/qtr/$variant/1_2_yosys.v"
 odb   = "build/flow/results/ihp-sg13g2/qtr/$variant/6_final.odb"
 gds   = "build/flow/results/ihp-sg13g2/qtr/$variant/6_final.gds"
 
@@ -176,38 +173,3 @@ max = 32
 workload = "test=workload"
 from_ns  = "$power_from"
 to_ns    = "$power_to"
-
-# ---------------------------------------------------------------------------
-# Frozen against release 1.1
-# ---------------------------------------------------------------------------
-# A metal-only change: the spare gates and flip-flops that the change uses are
-# joined by new wires, and every cell keeps its master and place.
-[frozen]
-start  = "build/flow/results/ihp-sg13g2/qtr/r11/6_final.odb"
-keep   = ["base_layers", "pins", "outline"]
-
-# ---------------------------------------------------------------------------
-# Bounds of the change
-# ---------------------------------------------------------------------------
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# Sign-off counted 92 rerouted nets on the trial of the change (r12). scripts/eco_wires.py
-# finds on it the 49 nets of the change (27 existing, 22 new), 46 clock nets written back
-# with the same shapes but without their TAPER marks, and no other net whose wires moved.
-[[goal]]
-figure = "nets_rerouted"
-max = 100

@@ -1,0 +1,7 @@
+# ===========================================================================
+# qtr_func_g550.sdc: functional mode of the 550 Mbaud grade
+# ===========================================================================
+
+set ::qtr_rx_period 7.272
+
+source [file join [file dirname [info script]] qtr_func.sdc]
