@@ -24,12 +24,16 @@ module qtr_corr_slice #(
   // Replicated decision stage
   // -------------------------------------------------------------------------
   logic [3:0]         decision_copy;
+  logic [2:0]         negations;
   logic [LOCAL_W-1:0] close_local_copy;
   logic               add_copy;
   logic               close_copy;
 
+  // The negation count is taken beside the decision copy, so that the
+  // accumulators' sums start from registers
   always_ff @(posedge clk) begin
     decision_copy    <= decision;
+    negations        <= 3'(decision[0]) + 3'(decision[1]) + 3'(decision[2]) + 3'(decision[3]);
     close_local_copy <= close_local;
   end
 
@@ -66,14 +70,9 @@ module qtr_corr_slice #(
   // -------------------------------------------------------------------------
   // Segment accumulators
   // -------------------------------------------------------------------------
-  // Without a valid decision every sample is zeroed, and a zero flipped by a
-  // decision of -1 still sums to zero with its negation count
-  logic [48*WORDS-1:0] gated_bits;
-  logic [2:0]          negations;
-  logic [15:0]         accumulator [ACCUMULATORS];
-
-  assign gated_bits = window_bits & {48*WORDS{add_copy}};
-  assign negations  = 3'(decision_copy[0]) + 3'(decision_copy[1]) + 3'(decision_copy[2]) + 3'(decision_copy[3]);
+  // Without a valid decision nothing is added. The gate sits after the sum,
+  // off the path from the window, so the add enable's wide fanout costs no time.
+  logic [15:0] accumulator [ACCUMULATORS];
 
   for (genvar j = 0; j < ACCUMULATORS; j++) begin : g_accumulator
     localparam int LAG       = j / 2 - K / 2;
@@ -81,23 +80,25 @@ module qtr_corr_slice #(
 
     logic signed [5:0] flipped [4];
     logic signed [8:0] contribution;
+    logic signed [8:0] added;
     logic [15:0]       base;
     logic              closing;
 
     // A sample times -1 is its complement plus one
     for (genvar s = 0; s < 4; s++) begin : g_symbol
       localparam int BASE = 12 * (4 * OLDEST + s + LAG) + 6 * COMPONENT;
-      assign flipped[s] = gated_bits[BASE +: 6] ^ {6{decision_copy[s]}};
+      assign flipped[s] = window_bits[BASE +: 6] ^ {6{decision_copy[s]}};
     end
 
     assign contribution = 9'(flipped[0]) + 9'(flipped[1]) + 9'(flipped[2]) + 9'(flipped[3]) + 9'(negations);
+    assign added        = add_copy ? contribution : 9'd0;
 
     // A close starts the next segment with this edge's own contribution
     assign closing = close_copy & (close_local_copy == LOCAL_W'(j));
     assign base    = closing ? 16'd0 : accumulator[j];
 
     always_ff @(posedge clk) begin
-      accumulator[j] <= base + 16'(contribution);
+      accumulator[j] <= base + 16'(added);
     end
   end
 
