@@ -23,16 +23,19 @@ module qtr_corr_slice #(
   // -------------------------------------------------------------------------
   // Replicated decision stage
   // -------------------------------------------------------------------------
-  logic [3:0]         decision_copy;
-  logic [2:0]         negations;
-  logic [LOCAL_W-1:0] close_local_copy;
-  logic               add_copy;
-  logic               close_copy;
+  // One decision copy for each lag, so that no copy drives more than one
+  // lag's sign flips. The negation count is taken beside the copies, so that
+  // the accumulators' sums start from registers.
+  localparam int LAGS = ACCUMULATORS / 2;
 
-  // The negation count is taken beside the decision copy, so that the
-  // accumulators' sums start from registers
+  logic [LAGS-1:0][3:0] decision_copy;
+  logic [2:0]           negations;
+  logic [LOCAL_W-1:0]   close_local_copy;
+  logic                 add_copy;
+  logic                 close_copy;
+
   always_ff @(posedge clk) begin
-    decision_copy    <= decision;
+    decision_copy    <= {LAGS{decision}};
     negations        <= 3'(decision[0]) + 3'(decision[1]) + 3'(decision[2]) + 3'(decision[3]);
     close_local_copy <= close_local;
   end
@@ -87,7 +90,7 @@ module qtr_corr_slice #(
     // A sample times -1 is its complement plus one
     for (genvar s = 0; s < 4; s++) begin : g_symbol
       localparam int BASE = 12 * (4 * OLDEST + s + LAG) + 6 * COMPONENT;
-      assign flipped[s] = window_bits[BASE +: 6] ^ {6{decision_copy[s]}};
+      assign flipped[s] = window_bits[BASE +: 6] ^ {6{decision_copy[j / 2][s]}};
     end
 
     assign contribution = 9'(flipped[0]) + 9'(flipped[1]) + 9'(flipped[2]) + 9'(flipped[3]) + 9'(negations);
