@@ -220,3 +220,55 @@ listed below in the same form.
        change adds and stops above 8, and joins each flip-flop to the
        nearest sys_clk leaf, reset and scan enable net with room.
      - sign-off electrical and the clock report on release 1.2
+
+4 Release 2.0
+=============
+
+The plan of release 2.0 (the 600 Mbaud grade, rx_clk at 6.666 ns, on
+release 1.2's logic with a shorter restart) was read against the
+requirements and the rest of the design, and its budgets were worked out
+again from the kit's Liberty. The SRAM read (0.41 ns), decoder (3.17 and
+3.57 ns), ADC (2.47 ns), Gray bus (5.33 ns) and stop flag (160 ns) figures
+were confirmed. The findings are listed below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 31 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR18
+     - A stop over a por_n pulse, or a return while the monitor is still
+       timing out. The late flag is about 80 ns on sys_clk, 12 rx cycles at
+       6.666 ns instead of 11, and the rest of the sequence counts in rx
+       cycles. Release 1.2's RTL under the locked testbench at 6.666 ns
+       takes 33 cycles in +test=reset and +test=campaign.
+     - high
+     - The restart sequence is shortened to at most 30 cycles in the worst
+       case (specification, section 5.2), and the ninth soft-path stage is
+       withdrawn for this grade.
+     - +test=reset, +test=rx_stop and +test=campaign at 6.666 ns; make
+       campaign on the RTL and the release netlist (runs/g600.rst)
+   * - DR19
+     - The rx skew was defined over flip-flop, clock-gate and SRAM clock
+       pins. The six rx gates sit after the trunk and their leaves arrive
+       about 1.9 ns after them, so a correct tree with the gates high in it
+       fails the definition.
+     - medium
+     - Skew is taken over flip-flop and SRAM clock pins, any deliberate SRAM
+       advance included. The gates' own pins are covered by the clock-gating
+       setup and hold checks on their enables.
+     - the tree stage's skew report and scripts/clock_report.tcl at
+       sign-off, with sink counts
+   * - DR20
+     - A release 1.2 die, qualified at 550 Mbaud only, and a release 2.0
+       die read the same ID, 0x51540102, though their restart logic
+       differs.
+     - low
+     - None. The locked testbench checks the ID, and release 2.0 changes no
+       register or field that software reads. The grade is told apart by
+       the die's part number at chip level.
+     - the testbench's ID read; Nepheline-QTR integration notes, section 1

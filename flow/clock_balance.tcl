@@ -5,8 +5,9 @@
 # The tree builder balances the rx root's branches (the ungated registers and each
 # clock gate's subtree) with chains of delay buffers sized from its own latency
 # estimate, and the register branch came out 0.6 ns late at sign-off. A chain buffer
-# above the latest sink is removed while that narrows the rx_clk arrival spread at
-# the slow corner.
+# above the latest sink is removed until no chain buffer is left above it, which
+# brings the latest rx_clk arrival at the slow corner as far forward as the tree
+# allows. flow/clock_pad.tcl then delays the early leaves.
 set block [ord::get_db_block]
 
 proc ::balance_driver {iterm} {
@@ -160,7 +161,7 @@ puts "clock_balance: $moved tree buffers and dummy loads moved to their loads an
 
 estimate_parasitics -placement
 set removed 0
-for {set round 0} {$round < 30} {incr round} {
+for {set round 0} {$round < 60} {incr round} {
   set arrivals [balance_arrivals]
   lassign [balance_spread $arrivals] low high spread
   set latest {}
@@ -197,18 +198,9 @@ for {set round 0} {$round < 30} {incr round} {
     break
   }
 
-  # The chain buffer nearest the root shifts every sink that it feeds
+  # The chain buffer nearest the root goes first
   set buffer [lindex $chain end]
   set name   [$buffer getName]
-  set delay  [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
-  set below  {}
-  foreach pin [balance_sinks $buffer] {
-    dict set below $pin 1
-  }
-  set after [lindex [balance_spread $arrivals $below $delay] 2]
-  if {$after >= $spread - 0.005} {
-    break
-  }
   remove_buffers $name
   estimate_parasitics -placement
   incr removed

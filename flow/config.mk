@@ -45,7 +45,7 @@ export CORNERS        = slow fast
 # Synthesis
 # ---------------------------------------------------------------------------
 export SYNTH_HDL_FRONTEND     = slang
-export ABC_CLOCK_PERIOD_IN_PS = 7272
+export ABC_CLOCK_PERIOD_IN_PS = 6666
 export SYNTH_CANONICALIZE_TCL = $(QTR_ROOT)/flow/synth_keep.tcl
 
 # The default ABC script gives slow logic on this kit, and its buffers are redone by repair
@@ -120,7 +120,8 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # The placer reads the floorplan's milder adjustment, global routing these
-export PRE_GLOBAL_ROUTE_TCL = $(QTR_ROOT)/flow/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(QTR_ROOT)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(QTR_ROOT)/flow/post_grt.tcl
 
 # ---------------------------------------------------------------------------
 # Finishing

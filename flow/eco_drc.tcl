@@ -3,8 +3,9 @@
 # ===========================================================================
 
 # The incremental detailed route can stall on a few markers next to new cells,
-# because the wires around them stay as they were. The nets named in each marker
-# lose their wires and are routed again, at most three times.
+# because the wires around them stay as they were. The signal nets named in each
+# marker lose their wires and are routed again, at most three times. Clock nets
+# keep the wires of the tree stage's routing.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 
@@ -24,7 +25,7 @@ proc marker_nets {report block} {
     foreach source $sources {
       regsub {^net:} $source {} name
       set net [$block findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial]} {
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
         dict set nets $name $net
       }
     }

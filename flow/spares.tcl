@@ -11,9 +11,9 @@ set ::spare_regions {
   combiner    {rx rx}     12  {u_combiner.}
   integrator  {rx rx}     9   {u_integrator.}
   report      {rx sys}    3   {u_report.}
-  regs        {sys sys}   4   {u_regs.}
-  ring        {ring ring} 3   {u_ring_node.}
-  clkrst      {rx sys}    3   {u_clkrst.}
+  regs        {sys sys}   6   {u_regs.}
+  ring        {ring ring} 4   {u_ring_node.}
+  clkrst      {rx sys}    4   {u_clkrst.}
 }
 
 # Gates of one group, besides its two flip-flops
@@ -23,7 +23,7 @@ set ::spare_group_cells {
   nor2   sg13g2_nor2_2   2
   xor2   sg13g2_xor2_1   1
   xnor2  sg13g2_xnor2_1  1
-  mux2   sg13g2_mux2_2   1
+  mux2   sg13g2_mux2_2   2
   buf    sg13g2_buf_4    1
 }
 set ::spare_flop      sg13g2_sdfrbpq_1
@@ -48,4 +48,27 @@ proc spare_region_points {block prefixes} {
     }
   }
   return $points
+}
+
+# One register place for each group: the places are cut into columns by x, in
+# proportion to the region's width and height, and each column into rows by y
+proc group_points {points groups} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width  [expr {max(1.0, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+  set height [expr {max(1.0, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set columns [expr {min($groups, max(1, round(sqrt($groups * $width / $height))))}]
+  set sorted [lsort -real -index 0 $points]
+  set seeds {}
+  set start 0
+  for {set column 0} {$column < $columns} {incr column} {
+    set rows [expr {$groups / $columns + ($column < $groups % $columns)}]
+    set end  [expr {round(double([llength $sorted]) * ($column + 1) / $columns)}]
+    set slice [lsort -real -index 1 [lrange $sorted $start [expr {$end - 1}]]]
+    for {set row 0} {$row < $rows} {incr row} {
+      lappend seeds [lindex $slice [expr {int((double($row) + 0.5) * [llength $slice] / $rows)}]]
+    }
+    set start $end
+  }
+  return $seeds
 }
