@@ -37,14 +37,22 @@ level has no abstracts, partition antennas or IR-drop sharing at partition
 edges. Timing across a hierarchy therefore does not arise.
 
 The RTL was frozen at commit 36ac360. A later change of the RTL needs a
-reason from a report, a review or a failing test, and names it. One change
-has been made since. The sign-off of run eco1 (commit 7727110) read setup
+reason from a report, a review or a failing test, and names it. Besides
+the loss flag of release 1.2 (section 11), two changes have been made
+since. The sign-off of run eco1 (commit 7727110) read setup
 at the slow corner 0.058 ns short on the combiner's four-input quadrant sum
 (u_combiner.quadrant_term to u_combiner.symbol_sum), so the combiner now
 reduces the eight products of a symbol to a sum and a carry word in stage 5
 and adds the two in stage 6. The function and the pipeline depth are
 unchanged. A simulation of the old and new combiner side by side over
 200,000 random and extreme input words showed no difference.
+
+The restart sequence was shortened for the 600 Mbaud grade. The testbench
+at an rx_clk period of 6.666 ns measured 33 cycles from the return of
+rx_clk to valid soft words in +test=reset and +test=campaign, against the
+limit of 32, where the rx domain leaves its own reset with a configuration
+transfer outstanding. Section 5.2 describes the new sequence and counts it
+at both grades.
 
 Everything that can be seen at the ports and registers is specified in
 Nepheline-QTR interface. This document describes how the block is built to
@@ -112,8 +120,8 @@ Stage  Function            Place
 8      output register     within 100 um of the east pins
 =====  ==================  ================================================
 
-At most one more repeater stage may be added. The restart budget of
-section 5.2 allows a soft path of 9 stages.
+No stage may be added. The restart counts of section 5.2 are made for 8
+stages, and each added stage adds one cycle to every one of them.
 
 2.3 Decision return and alignment
 ---------------------------------
@@ -194,7 +202,9 @@ synchronizer. In the rx domain one more register stage is placed in each
 unit, so that every recovery path is local to its unit. Only control
 registers (valid bits, pointers, state machines, counters and
 configuration) take the reset, which keeps the rx reset near 1,000 pins.
-Datapath registers have no reset.
+Datapath registers have no reset, and neither have the two synchronizers
+that bring the restart request and the configuration toggle into the rx
+domain (section 5.2).
 
 The effect of a reset in each domain is listed below. The rx domain is the
 only one with a reset of its own, the clear. Its behaviour at the ports is
@@ -217,7 +227,8 @@ configuration transfer or idle entry, each of which reaches the rx domain
 through a synchronizer. Data registers are qualified by the valid bits, so
 the clear touches no datapath register. The next close of each segment
 accumulator after a clear loads rather than adds, and the capture valid is
-held off until the deskew history has refilled.
+held off until the deskew history holds only words taken since the clear
+began (section 5.2).
 
 While a domain is in reset no port of that domain accepts a transfer. A
 decision that meets a clear at the same edge is ignored. The ring domain
@@ -286,58 +297,180 @@ report is dropped and counted in the next report stored.
 
 A clock monitor in the sys domain watches bit 2 of a free-running rx
 counter, which divides rx_clk by 8 and is reset only by por_n. The bit
-reaches the monitor through a two-stage synchronizer. It changes every
-4 x 7.272 = 29.09 ns while rx_clk runs. When the monitor sees no change for
-4 sys_clk cycles (80 ns), pnt_rx_lost is set on that edge. It is cleared
-once two changes have been seen again.
+reaches the monitor through a two-stage synchronizer and changes every four
+rx_clk cycles while rx_clk runs. When the monitor sees no change for 4
+sys_clk cycles (80 ns), pnt_rx_lost is set on that edge. It is cleared once
+two changes have been seen again.
 
 The worst case from the last rx_clk edge to the flag is reached when that
 edge changes the bit. The change is captured within two sys_clk periods,
 allowing one edge lost to metastability (40 ns), passes the second stage
 and the change detector in two more (40 ns), and then the timeout of four
-periods (80 ns) runs. The flag is therefore set within 160 ns, against the
-limit of 200 ns. While rx_clk runs, the longest gap between seen changes is
-29.09 ns plus one sys_clk period of sampling, about 49 ns, which is below
-the 80 ns timeout, so a running clock is never flagged.
+periods (80 ns) runs. The flag is therefore set within 160 ns at both
+grades, against the limit of 200 ns. While rx_clk runs, the longest gap
+between seen changes is the period of bit 2 plus one sys_clk period of
+sampling, which stays below the 80 ns timeout, so a running clock is never
+flagged.
+
+When rx_clk returns while the monitor is still timing out, the flag can
+still rise after the return. The first change of bit 2 comes at most three
+rx_clk cycles after the first edge of the return, and it reaches the
+monitor within three sys_clk periods (60 ns, an edge lost to metastability
+included). The figures of both grades are listed below.
+
+========================================  ==========  ==========
+Figure                                    600 Mbaud   550 Mbaud
+========================================  ==========  ==========
+rx_clk period                             6.666 ns    7.272 ns
+bit 2 changes every                       26.66 ns    29.09 ns
+longest gap between seen changes          46.7 ns     49.1 ns
+last rx_clk edge to the flag, worst       160 ns      160 ns
+flag after the return, late case, worst   80.0 ns     81.8 ns
+the same in rx_clk cycles                 12.0        11.25
+========================================  ==========  ==========
 
 5.2 Restart
 -----------
 
 Setting pnt_rx_lost, or writing the RX_CTRL restart bit, toggles a restart
-request that crosses into the rx domain through a synchronizer. The request
-is toggled only when none is outstanding. A cause that arrives while a
-request is outstanding is served by that request, so two causes during one
-stop never cancel each other. On the request the rx domain clears the
-sample path for two cycles (section 3.3).
+request that crosses into the rx domain through a two-stage synchronizer.
+A loss toggles the request on the sys_clk edge that sets the flag. The
+request is toggled only when none is outstanding. A cause that arrives
+while a request is outstanding is served by that request, so two causes
+during one stop never cancel each other. On the request the rx domain
+clears the sample path for two cycles (section 3.3).
 
-When rx_clk was stopped, the request is taken on its first edges after the
-return. When rx_clk returns while the monitor is still timing out, the flag
-can still rise up to about 80 ns (11 cycles) after the return, because the
-first change of bit 2 and its synchronizer delay reach the monitor only
-then. The cycles from the return of rx_clk to valid soft words are counted
-below for this worst case.
+The deskew history refills while the clear is held. Every clear is held for
+at least two edges of the running lane clocks, and the lanes take an ADC
+word on each of them. dec_soft_valid is 0 from the first of these edges, so
+the words taken there already count as taken since the clear
+(Nepheline-QTR interface, section 4.4). The capture valid therefore rises
+on the fourth edge after the clear ends, when the history holds the five
+words since the clear began that a deskew of 15 needs.
 
-==============================================  ============  ==============
-Step                                            rx cycles     Note
-==============================================  ============  ==============
-flag rises after the return                     11            late case only
-request through the synchronizer                3
-clear                                           2
-deskew history refill at a deskew of 15         4
-soft path                                       8             9 at most
-total, clock already flagged                    17            18 at most
-total, late flag                                28            29 at most
-==============================================  ============  ==============
+A stop over a por_n pulse resets the rx domain, which then leaves reset on
+its own after rx_clk returns, usually with a restart request and a
+configuration transfer outstanding. The two synchronizers that bring these
+toggles into the rx domain have no reset, so they follow the toggles while
+the rx reset is held. The rx reset is released on the second rx_clk edge of
+the return, when both stages hold values sampled after por_n, and the rx
+domain takes both requests on the third. The restart request finds the rx
+domain idle with its sample path clear, so it is acknowledged without a
+clear. A late flag after por_n changes nothing here. The monitor flags
+within 160 ns of the sys reset release, while the first ring write after
+por_n takes over 300 ns, so its restart request reaches the rx domain no
+later than the first transfer and finds it idle as well. The first transfer
+carries the registers as they stood at the first write after por_n, with
+ENABLE at 0 when software writes ENABLE last. The register file loads the
+next holding copy, with ENABLE set, on the sys_clk edge that sees the
+acknowledge, and the rx domain wakes when that copy arrives.
 
-These counts are estimates from the structure of the design, and the
-measured figures come from the rx_stop run. The worst case of 29 cycles is
-within the limit of 32. Correlation restarts
-once L plus the window of fresh words has been written.
+The cycles from the first rx_clk edge after the return to the first valid
+soft word are counted below for a stop in traffic. The clock phases are the
+worst, and each synchronizer takes two edges of its clock. In the late case
+the request is toggled at most 80 ns after the return, and the first
+rx_clk edge after it is the fourteenth at 6.666 ns (the thirteenth at
+7.272 ns).
 
-The restart does not touch the configuration shadow, the integrator, the
-report buffer or its pointers, so no report is lost. The interval in
-progress at a restart is closed and reported as interrupted, with its count
-of complete segments.
+=================================================  =========  =========
+Step                                               600 Mbaud  550 Mbaud
+=================================================  =========  =========
+flag and request after the return, late case only  13         12
+request through the synchronizer                   2          2
+request taken, clear set                           1          1
+clear, two fresh words taken                       2          2
+deskew history refill after the clear              2          2
+soft path from the newest fresh word               8          8
+total, clock already flagged                       15         15
+total, late flag                                   28         27
+=================================================  =========  =========
+
+The stop over a por_n pulse is counted below in the same way. The
+acknowledge and the next holding copy take at most three sys_clk periods
+(60 ns) from the edge that takes the first transfer, which is 9.0 rx_clk
+cycles at 6.666 ns and 8.25 at 7.272 ns. The same count holds when
+rx_clk returns with a transfer of ENABLE at 0 outstanding and one of ENABLE
+at 1 behind it, as after an idle entry and exit during a stop, because the
+rx domain then also takes the first transfer on the third edge.
+
+=================================================  =========  =========
+Step                                               600 Mbaud  550 Mbaud
+=================================================  =========  =========
+rx reset synchronizer                              2          2
+first transfer and restart request taken           1          1
+acknowledge and next holding copy, on sys_clk      9          8
+transfer through the synchronizer                  2          2
+transfer taken, clock gates opened                 1          1
+clear in the wake state, two fresh words taken     2          2
+deskew history refill after the clear              2          2
+soft path from the newest fresh word               8          8
+total                                              27         26
+=================================================  =========  =========
+
+A first synchronizer stage that goes metastable can lose one edge of its
+clock. The late flag time already includes such a loss at the monitor. A
+loss at the request synchronizer adds one cycle to each total, and a loss
+at the acknowledge synchronizer of the register file adds one sys_clk
+period, three rx_clk cycles, to the stop over por_n. With these losses the
+worst cases at 6.666 ns are 16, 29 and 31 cycles (16, 28 and 30 at
+7.272 ns), within the limit of 32. Without them the worst case is 28
+cycles, which leaves the two cycles of margin below 30 that the 600 Mbaud
+grade is designed for. The counts assume the soft path of 8 stages.
+
+These counts are estimates from the structure of the design. The figures
+measured on the RTL are listed below. The testbench rows come from
+``signoff run signoff/qtr_g600.toml --only design,bench`` and ``signoff run
+signoff/qtr.toml --only design,bench``. The campaign rows come from
+``python3 scripts/campaign.py --seeds 20 --design FILE``, with design.json
+and with design_g550.json, which runs every scenario with 20 seeds and 12
+stops a run. The runs were made in a working checkout under build/, and
+their logs are not committed.
+
+=========  ========  ===========  ========  ========  ==========
+Run        rx_clk    Runs passed  Timed     Worst     Worst flag
+                                  restarts  restart
+=========  ========  ===========  ========  ========  ==========
+testbench  6.666 ns  12 of 12     80        25        139.0 ns
+testbench  7.272 ns  12 of 12     78        25        139.5 ns
+campaign   6.666 ns  219 of 220   1,112     26        140.0 ns
+campaign   7.272 ns  220 of 220   1,119     26        140.0 ns
+=========  ========  ===========  ========  ========  ==========
+
+The worst restarts come from the stop over por_n (scenario reset_rx) and
+from an idle entry that meets a stop with ENABLE set again behind it
+(idle_entry), which takes the same two transfers. The worst late-flag
+restart in traffic was 24 cycles at 6.666 ns and 23 at 7.272 ns, and a
+clock already flagged gave 15 cycles. Every report and register value that
+the testbench checks arrived in every run. The failed campaign run
+(reset_ring, seed 9) failed the check that the outputs are 0 while por_n
+is asserted. The testbench set por_n at the same picosecond at which that
+check, 0.5 ns after an rx_clk edge, read dec_soft_valid, which was before
+the simulator had applied the reset to the design. The run is counted as
+failed.
+
+No restart request is ignored in the run or wake state, so the request of
+any stop that follows the release of the rx reset clears the sample path. A
+request that reaches the rx domain in idle or in the drain is acknowledged
+without a clear. The sample path is held clear there, and the wake state
+clears it again, with the lane clocks running, before any word is valid.
+Ignoring requests that arrive before the first valid word after a reset
+release was considered and not used, because it would drop the request of a
+real stop between the release and that word, and it would not shorten the
+stop over por_n, whose request already arrives in idle.
+
+No register write and no report is lost by the shorter sequence. The
+restart leaves the configuration shadow, the integrator, the report buffer
+and its pointers alone. The rx domain takes the holding copy on the edge
+that toggles its acknowledge, so a holding copy that is loaded on the edge
+that sees the acknowledge never changes while it can still be read. A write
+at that edge keeps the dirty bit set, and its value follows in the next
+transfer. The reset-free synchronizers can hold a toggle from before por_n
+only while the rx reset is held, so no old toggle is taken as a request.
+Correlation restarts once L plus the window of fresh words has been
+written.
+
+The interval in progress at a restart is closed and reported as
+interrupted, with its count of complete segments.
 
 5.3 Configuration transfer
 --------------------------
@@ -345,12 +478,12 @@ of complete segments.
 Every register lives in the always-running sys domain, so no register write
 is lost while rx_clk is stopped. The register bank is separate from a
 holding copy. The holding copy is loaded and its request toggled only when
-the previous transfer has been acknowledged. A write made while a transfer
-is outstanding sets a dirty bit, which starts another transfer after the
-acknowledge. The rx domain captures the holding copy on the request, so a
-write made while rx_clk is stopped is delivered when it returns and the
-last value written always arrives. The rx domain applies a transfer as one
-clear with all new values.
+the previous transfer has been acknowledged, on the sys_clk edge that sees
+the acknowledge. A write made while a transfer is outstanding sets a dirty
+bit, which starts another transfer after the acknowledge. The rx domain
+captures the holding copy on the request, so a write made while rx_clk is
+stopped is delivered when it returns and the last value written always
+arrives. The rx domain applies a transfer as one clear with all new values.
 
 5.4 Idle
 --------

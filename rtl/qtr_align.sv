@@ -20,9 +20,11 @@ module qtr_align #(
   // arrive
   localparam logic [7:0] READ_OFFSET = 8'd4;
 
-  // Aligned words are valid from the sixth edge after a clear, once the
-  // history holds fresh samples for every deskew
-  localparam logic [2:0] HOLD_OFF = 3'd5;
+  // Every clear is held for at least two clocked edges, and the words taken on
+  // those edges are already fresh. Aligned words are therefore valid from the
+  // fourth edge after a clear, when the history holds five fresh words, which
+  // covers a deskew of 15.
+  localparam logic [1:0] HOLD_OFF = 2'd3;
 
   // -------------------------------------------------------------------------
   // ADC capture and deskew history
@@ -50,7 +52,7 @@ module qtr_align #(
   // -------------------------------------------------------------------------
   // Aligned word
   // -------------------------------------------------------------------------
-  logic [2:0] fresh_count;
+  logic [1:0] fresh_count;
 
   always_ff @(posedge clk) begin
     aligned_word <= candidate[deskew];
@@ -65,7 +67,7 @@ module qtr_align #(
       aligned_valid <= 1'b0;
     end else begin
       if (fresh_count != HOLD_OFF) begin
-        fresh_count <= fresh_count + 3'd1;
+        fresh_count <= fresh_count + 2'd1;
       end
       aligned_valid <= (fresh_count == HOLD_OFF);
     end

@@ -75,6 +75,7 @@ module qtr_clkrst #(
   logic       monitor_change;
   logic [1:0] quiet_count;
   logic       change_seen;
+  logic       lost_set;
 
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
@@ -92,6 +93,7 @@ module qtr_clkrst #(
   );
 
   assign monitor_change = monitor_sync ^ monitor_seen;
+  assign lost_set       = ~monitor_change & (quiet_count == 2'd3) & ~sys_rx_lost;
 
   // Lost after four quiet cycles, found again after two changes
   always_ff @(posedge sys_clk or negedge sys_rst_n) begin
@@ -112,7 +114,7 @@ module qtr_clkrst #(
         end
       end else if (quiet_count == 2'd3) begin
         change_seen <= 1'b0;
-        if (!sys_rx_lost) begin
+        if (lost_set) begin
           sys_rx_lost    <= 1'b1;
           sys_lost_pulse <= 1'b1;
         end
@@ -141,7 +143,10 @@ module qtr_clkrst #(
   );
 
   assign restart_ack_change = restart_ack_sync ^ restart_ack_seen;
-  assign restart_cause      = (sys_restart_write | sys_lost_pulse) & ~scan_mode;
+
+  // A loss requests the restart on the edge that sets the flag, which saves a
+  // sys_clk period of the late-flag restart
+  assign restart_cause = (sys_restart_write | lost_set) & ~scan_mode;
 
   // A cause that meets the acknowledge comes after the clear, so it is issued anew
   assign restart_issue = restart_cause & (~sys_restart_busy | restart_ack_change);
@@ -176,16 +181,20 @@ module qtr_clkrst #(
   logic             cfg_enable;
   logic [CFG_W-1:0] shadow;
 
+  // These two synchronizers have no reset, so they follow the toggles while the
+  // rx reset is held, and a request that waited over por_n is taken on the first
+  // edge after the release. Both stages hold values sampled after por_n by then,
+  // because the release comes on the second rx_clk edge.
   qtr_sync u_restart_sync (
     .clk   (rx_clk),
-    .rst_n (rx_rst_n),
+    .rst_n (1'b1),
     .d     (restart_request),
     .q     (restart_sync)
   );
 
   qtr_sync u_cfg_sync (
     .clk   (rx_clk),
-    .rst_n (rx_rst_n),
+    .rst_n (1'b1),
     .d     (sys_cfg_toggle),
     .q     (cfg_sync)
   );

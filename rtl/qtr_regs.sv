@@ -189,8 +189,11 @@ module qtr_regs #(
   );
 
   assign cfg_ack_change = cfg_ack_sync ^ cfg_ack_seen;
-  assign cfg_load       = cfg_dirty & ~cfg_outstanding;
   assign cfg_busy       = cfg_dirty | cfg_outstanding;
+
+  // The rx domain has taken the holding copy before it acknowledges, so a dirty
+  // bank is loaded on the edge that sees the acknowledge
+  assign cfg_load = cfg_dirty & (~cfg_outstanding | cfg_ack_change);
 
   // Every writable register is transferred. A write at the load edge keeps dirty set,
   // so its value follows in the next transfer.

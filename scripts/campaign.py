@@ -16,7 +16,6 @@ SCENARIOS = ["traffic", "ring_write", "sys_write", "report", "idle_entry", "idle
              "reset_rx", "reset_sys", "reset_ring", "ring_pause"]
 FLAG_LIMIT_NS = 200.0
 RESTART_LIMIT = 32
-PERIOD_NS = 7.272
 
 STOP_LINE = re.compile(r"^STOP scenario=(\S+) length_ns=([0-9.]+) flag_ns=(\S+) restart_cycles=(\S+) "
                        r"verdict=(timed|unflagged|cut|write|idle|reset) return_ns=([0-9.]+)$")
@@ -37,6 +36,19 @@ def run(command, log):
 # ---------------------------------------------------------------------------
 # Build
 # ---------------------------------------------------------------------------
+def read_design(path):
+    with open(path) as file:
+        return json.load(file)
+
+
+# The bench runs at the rx_clk period of the design description, its first clock
+def rx_period(design):
+    clock = design["clocks"][0]
+    if clock["port"] != "rx_clk" or not clock.get("period_ns"):
+        fail(f"the first clock of the design description is {clock['port']}, not rx_clk with a period")
+    return float(clock["period_ns"])
+
+
 def build(args, out):
     pdk = os.environ.get("PDK_ROOT")
     if not pdk:
@@ -44,8 +56,7 @@ def build(args, out):
     for tool in ["verilator", "yosys"] if args.netlist else ["verilator"]:
         if not shutil.which(tool):
             fail(f"{tool} not found")
-    with open(args.design) as file:
-        design = json.load(file)
+    design = read_design(args.design)
     sram = f"{pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
     models = [f"{sram}/RM_IHPSG13_2P_256x32_c2_bm_bist.v", f"{sram}/RM_IHPSG13_2P_256x16_c2_bm_bist.v",
               f"{sram}/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "tests/gatesim/sg13g2_slgcp_1.v"]
@@ -78,10 +89,10 @@ def build(args, out):
 # ---------------------------------------------------------------------------
 # Runs
 # ---------------------------------------------------------------------------
-def one_run(binary, out, scenario, seed, stops):
+def one_run(binary, out, scenario, seed, stops, period_ns):
     log = f"{out}/runs/{scenario}.seed{seed}.log"
     command = [binary, f"+verilator+seed+{seed}", "+test=campaign",
-               f"+scenario={scenario}", f"+seed={seed}", f"+stops={stops}", f"+period_ns={PERIOD_NS}"]
+               f"+scenario={scenario}", f"+seed={seed}", f"+stops={stops}", f"+period_ns={period_ns}"]
     with open(f"{log}.cmd", "w") as file:
         file.write(" ".join(command) + "\n")
     try:
@@ -146,7 +157,7 @@ def figure(values, pick):
     return f"{pick(values):.1f}" if values else "-"
 
 
-def summarize(results, seeds, out):
+def summarize(results, seeds, period_ns, out):
     rows = []
     header = (f"{'scenario':<11} {'runs':>4} {'failed':>6} {'stops':>5} {'flagged':>7} {'timed':>5} "
               f"{'flag worst':>10} {'flag median':>11} {'restart worst':>13} {'restart median':>14} {'pauses':>6}")
@@ -169,7 +180,7 @@ def summarize(results, seeds, out):
     if clears:
         rows.append(f"STATUS clears: {sum(c[0] for c in clears)} writes, {sum(c[1] for c in clears)} cleared the flag, "
                     f"{sum(c[2] for c in clears)} kept it for a loss during the access")
-    rows.append(f"seeds {min(seeds)} to {max(seeds)} for every scenario")
+    rows.append(f"seeds {min(seeds)} to {max(seeds)} for every scenario, rx_clk period {period_ns} ns")
     text = "\n".join(rows)
     with open(f"{out}/summary.txt", "w") as file:
         file.write(text + "\n")
@@ -194,18 +205,20 @@ def main():
         if scenario not in SCENARIOS:
             fail(f"unknown scenario {scenario}")
     os.makedirs(f"{args.out}/runs", exist_ok=True)
+    period_ns = rx_period(read_design(args.design))
     binary = build(args, args.out)
 
     seeds = list(range(1, args.seeds + 1))
     jobs = [(scenario, seed) for scenario in scenarios for seed in seeds]
     results = {}
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(one_run, binary, args.out, scenario, seed, args.stops) for scenario, seed in jobs]
+        futures = [pool.submit(one_run, binary, args.out, scenario, seed, args.stops, period_ns)
+                   for scenario, seed in jobs]
         for future in futures:
             scenario, seed, log, error = future.result()
             results[(scenario, seed)] = read_run(scenario, log, error)
 
-    summarize(results, seeds, args.out)
+    summarize(results, seeds, period_ns, args.out)
     failed = [(key, result["errors"]) for key, result in results.items() if result["errors"]]
     for (scenario, seed), errors in failed:
         print(f"run {scenario} seed {seed}: {errors[0]} (see {args.out}/runs/{scenario}.seed{seed}.log)")
