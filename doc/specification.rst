@@ -20,7 +20,9 @@ which are sent to the pointing controller as reports. Registers are reached
 over a byte-wide register ring.
 
 The block is one flat level, ``qtr``, on IHP SG13G2, with ten two-port
-SRAMs, running at 137.5 MHz on rx_clk. K is a parameter of the top module
+SRAMs. It is built in two speed grades from one die. The 600 Mbaud grade
+runs rx_clk at 150 MHz (6.666 ns) and the 550 Mbaud grade at 137.5 MHz
+(7.272 ns), and section 12 gives the budgets of both. K is a parameter of the top module
 (accepted 6 to 10). It sets the skew search span, not the throughput, and is
 chosen after the first synthesis to bring the logic cell count nearest the
 planned 33,000.
@@ -38,7 +40,7 @@ edges. Timing across a hierarchy therefore does not arise.
 
 The RTL was frozen at commit 36ac360. A later change of the RTL needs a
 reason from a report, a review or a failing test, and names it. Besides
-the loss flag of release 1.2 (section 11), two changes have been made
+the loss flag of release 1.2 (section 11), four changes have been made
 since. The sign-off of run eco1 (commit 7727110) read setup
 at the slow corner 0.058 ns short on the combiner's four-input quadrant sum
 (u_combiner.quadrant_term to u_combiner.symbol_sum), so the combiner now
@@ -53,6 +55,17 @@ rx_clk to valid soft words in +test=reset and +test=campaign, against the
 limit of 32, where the rx domain leaves its own reset with a configuration
 transfer outstanding. Section 5.2 describes the new sequence and counts it
 at both grades.
+
+The correlator slices were changed for 6.666 ns. The placed design read
+0.35 ns of negative slack from a slice's add enable through its fanout of
+144 gates into the accumulators, and repair after the tree stage stopped
+at -0.33 ns. The enable now selects the finished contribution instead of
+zeroing the window samples, the negation count is a register beside the
+decision copy, and each lag has its own decision copy (synthesis keeps
+them apart). The sums are the same on every cycle, since with the enable
+low every zeroed sample and its negation cancel. A simulation of the old
+and new slice side by side over 200,000 random cycles showed no
+difference in close_sum.
 
 Everything that can be seen at the ports and registers is specified in
 Nepheline-QTR interface. This document describes how the block is built to
@@ -178,8 +191,9 @@ used unchanged in the RTL, the constraints and the sign-off limits.
 ==========  =========  =========  ===================================  ==========================================
 Clock       Frequency  Period     Source and pin side                  Behaviour
 ==========  =========  =========  ===================================  ==========================================
-rx_clk      137.5 MHz  7.272 ns   ADC, forwarded with its data, west   stops when the front end powers down or
-                                                                       loses lock
+rx_clk      150 MHz    6.666 ns   ADC, forwarded with its data, west   stops when the front end powers down or
+                                                                       loses lock. 137.5 MHz (7.272 ns) in the
+                                                                       550 Mbaud grade
 sys_clk     50 MHz     20 ns      terminal reference, north            always running
 ring_clk    25 MHz     40 ns      housekeeping controller, north       stopped between ring transactions
 ==========  =========  =========  ===================================  ==========================================
@@ -531,9 +545,23 @@ timed at the pins (section 9). They allow about 3.2 ns, so the 3.0 ns cap
 binds.
 
 Skew is held to 0.5 ns on rx_clk and 0.8 ns on sys_clk and ring_clk over
-every sink of the domain, macro clock pins included, and is reported with
-the sink count. Leaves are clustered at 8 sinks or fewer, the fanout limit
-of the kit's Liberty.
+every flip-flop and SRAM clock pin of the domain, and is reported with the
+sink count. The clock gates' own pins are no sinks, because the gates sit
+about 1.9 ns ahead of their leaves. They are covered by the clock-gating
+setup and hold checks on their enables. Spare flip-flops, whose clocks are
+tied low, are no sinks either. Leaves are clustered at 8 sinks or fewer,
+the fanout limit of the kit's Liberty.
+
+The tree is finished in the clock tree stage, and no later stage changes
+it. The tree builder balances the gated branches from its own latency
+estimate and leaves the rx arrivals spread over 0.6 to 1.0 ns, because the
+combiner's registers lie all over the die behind one gate. The stage
+therefore removes the chain buffers above the latest sink until none is
+left there, and then delays each early leaf by a buffer or delay cell ahead
+of its driver until its sinks arrive within 0.30 ns of the latest one. The
+arrivals are taken from a global route of the design, which on a routed
+trial came within about 0.1 ns of sign-off's extraction, where the
+placement estimate read half the extracted spread.
 
 7 Power grid
 ============
@@ -639,29 +667,35 @@ from 1,900 x 1,360 um to about 1,954 x 1,396 um in the plan, and to
 9.1 Main paths
 --------------
 
-The paths that set the design are listed below with their budgets. Figures
-are from the kit's Liberty and the requirements, before placement. The
-SRAM read clock-to-output carries the 5% late derate of sign-off.
+The paths that set the design are listed below with their budgets at the
+600 Mbaud grade's 6.666 ns. Figures are from the kit's Liberty and the
+requirements, before placement. The SRAM read clock-to-output carries the
+5% late derate of sign-off. Section 12 gives the same budgets at 7.272 ns.
 
 =====================================  ==============================================  ======================================
 Path                                   Budget                                          Plan
 =====================================  ==============================================  ======================================
-SRAM read to capture register, slow    7.272 - 0.218 - 5.35 x 1.05 - 0.28 setup        capture row at the pins, SRAM clock
-                                       - 0.16 clock variation = 1.0 ns                 not later than its capture registers
-Register to SRAM input, hold, slow     1.02 to 1.16 ns of hold                         delay cells on every SRAM input
-ADC to capture register                setup 7.272 - 0.218 - 4.0 = 3.05 ns before      capture registers at the west pins
+SRAM read to capture register, slow    6.666 - 0.2 - 5.35 x 1.05 - 0.28 setup          capture rows at the SRAM pins; the
+                                       - 0.16 clock variation = 0.41 ns                tree may advance the SRAM clock pins
+                                                                                       within the rx skew
+Register to SRAM input, hold, slow     1.02 to 1.16 ns of hold                         delay cells and a pin buffer on every
+                                                                                       SRAM input
+Correlator accumulators                the worst logic path at 7.272 ns used 6.68 ns   enable after the sum, registered
+                                       of clock and data, 0.2 ns over 6.466 ns         negation count, a decision copy for
+                                                                                       each lag (section 1)
+ADC to capture register                setup 6.666 - 0.2 - 4.0 = 2.47 ns before        capture registers at the west pins
                                        insertion, hold 3.3 - 0.05 = 3.25 ns less
                                        insertion and hold time
-rx reset release, recovery             7.272 - 0.218 = 7.05 ns at the slow corner      unit-local reset stage
+rx reset release, recovery             6.666 - 0.2 = 6.47 ns at the slow corner        unit-local reset stage
                                        for the stage register, its net and the
                                        recovery time
 Crossings                              set_max_delay -ignore_clock_latency at most     listed crossing schemes
-                                       the smaller period, Gray buses at most 0.8 of
-                                       the source period
+                                       the smaller period, Gray buses at most
+                                       0.8 x 6.666 = 5.33 ns
 =====================================  ==============================================  ======================================
 
 The ADC hold margin is what limits rx insertion to about 3.2 ns (section 6).
-The rx reset must meet recovery in one 7.272 ns cycle at the slow corner
+The rx reset must meet recovery in one 6.666 ns cycle at the slow corner
 while fanning out nearly as widely as the clock. The unit-local stage
 divides the roughly 1,000 reset pins among the units, so that each
 recovery path stays inside its unit.
@@ -672,15 +706,15 @@ recovery path stays inside its unit.
 Port budgets apply in func. The decoder, pointing controller and ring
 budgets count from the mean clock arrival at the port registers, and the
 ADC window is timed at the pins. The time left inside the block is the
-period less the setup uncertainty and the external delay, as listed below.
-Inputs are driven by a sg13g2_buf_4 and outputs are loaded with 10 fF.
+period less the setup uncertainty and the external delay, as listed below
+for the 600 Mbaud grade. Inputs are driven by a sg13g2_buf_4 and outputs are loaded with 10 fF.
 
 ===================  ==========  ==============  ================  =============================================
 Interface            Clock       Direction       External delay    Left inside the block
 ===================  ==========  ==============  ================  =============================================
-ADC                  rx_clk      in              3.3 to 4.0 ns     3.05 ns before insertion, at the pins
-Decoder              rx_clk      out             3.3 ns            7.272 - 0.218 - 3.3 = 3.75 ns
-Decoder              rx_clk      in              2.9 ns            7.272 - 0.218 - 2.9 = 4.15 ns
+ADC                  rx_clk      in              3.3 to 4.0 ns     2.47 ns before insertion, at the pins
+Decoder              rx_clk      out             3.3 ns            6.666 - 0.2 - 3.3 = 3.17 ns
+Decoder              rx_clk      in              2.9 ns            6.666 - 0.2 - 2.9 = 3.57 ns
 Pointing controller  sys_clk     out             9 ns              20 - 0.6 - 9 = 10.4 ns
 Pointing controller  sys_clk     in              8 ns              20 - 0.6 - 8 = 11.4 ns
 Register ring        ring_clk    in              20 ns             40 - 1.2 - 20 = 18.8 ns
@@ -761,18 +795,17 @@ activity, the stop and restart figures, a scan shift simulation through
 every chain, and a four-state reset simulation. Their results are recorded
 in runs/ with each run. No result is given in this document.
 
-11 Release 1.2
-==============
+11 Loss flag
+============
 
-11.1 Loss flag
---------------
+11.1 Function
+-------------
 
-Release 1.2 adds a sticky loss flag, STATUS bit 3 (LOST_SEEN), in the sys
-domain of the register file. STATUS.RX_LOST shows only the monitor's
-present state, and LOST_COUNT saturates at 65,535 and is cleared only by
-por_n. rx_clk stops whenever the front end powers down, so after
-saturation a stop that starts and ends between two reads of STATUS left no
-trace in releases 1.0 and 1.1.
+A sticky loss flag, STATUS bit 3 (LOST_SEEN), lives in the sys domain of
+the register file. STATUS.RX_LOST shows only the monitor's present state,
+and LOST_COUNT saturates at 65,535 and is cleared only by por_n. rx_clk
+stops whenever the front end powers down, so after saturation a stop that
+starts and ends between two reads of STATUS would otherwise leave no trace.
 
 The flag is set on every sys_clk edge on which the synchronized loss
 indication (pnt_rx_lost) is 1, so a loss still in progress at a clear shows
@@ -788,44 +821,17 @@ A STATUS write starts no configuration transfer and clears no sample path.
 Nepheline-QTR interface, sections 7.2, 7.4 and 7.5, gives the register
 map, the requests that meet and the error responses.
 
-The ID register reads 0x51540102 in release 1.2, so software can tell it
-from releases 1.0 and 1.1, which read 0x51540100. In those releases STATUS
-bit 3 reads 0 and a STATUS write is answered with an error.
+The flag came with release 1.2 as a metal change on spare cells. From
+release 2.0 it is written in the RTL, and the ID register reads 0x51540102
+as in release 1.2. Releases 1.0 and 1.1 read 0x51540100, read STATUS bit 3
+as 0 and answer a STATUS write with an error. Nothing in the rx or ring
+domain depends on the flag, so it adds no clock-domain crossing. The two
+flag registers are on scan chain 6 with the other sys registers.
 
-Nothing in the rx or ring domain changes, so no clock-domain crossing is
-added. The two flag registers are on scan chain 6 with the other sys
-registers of the register file.
+11.2 Tests
+----------
 
-11.2 Implementation
--------------------
-
-The RTL, testbench and model of releases 1.0 and 1.1 stay as they are, so
-``make`` rebuilds both releases unchanged. The changes of release 1.2 are
-patches in eco/r12, which ``make r12-src`` applies to a copy in
-build/r12/src. The patched RTL is synthesized as before (``make
-r12-synth``) and serves only as the equivalence reference.
-
-The layout is a metal-only change on release 1.1's routed database
-(``make eco-r12``, flow/eco_r12.tcl), built from release 1.1's spare cells
-in the regs, ring and clkrst regions (Nepheline-QTR integration notes,
-section 10.2). No cell is added, moved, resized or removed, and no diode or
-filler changes. The change's gates use the nearest free spares of their
-kind, after the loads of every net that the change taps are counted against
-the kit's fanout limit of 8. Each spare flip-flop's clock joins the nearest
-sys_clk leaf net with room under that limit, and its reset a reset net of
-the register file. Only the nets whose pins change are routed again, with
-every other wire held. If the spares in reach could not build the change,
-the fallback would be an all-layer change with placement kept, and the
-spare mix of the next release would be corrected.
-
-Release 1.2 has its own sign-off configuration, signoff/qtr_r12.toml. It
-stands alone, because a configuration that includes signoff/qtr.toml would
-judge the frozen RTL and testbench. It reads the locked limits, points the
-design at the patched copy, repeats the tables of signoff/qtr.toml, and
-compares the layout with release 1.1's (base layers, pins and outline
-kept, no cell added, moved, resized or removed).
-
-The testbench of release 1.2 adds the run below to those of section 10.1.
+The testbench adds the run below to those of section 10.1.
 
 ==================  ===========================================================================
 Run                 Content
@@ -837,3 +843,46 @@ Run                 Content
                     a clear without an arming read, each reset alone, the configuration and
                     restart unchanged by a clear, and the new ID
 ==================  ===========================================================================
+
+``make flag-mutants`` (scripts/flag_mutants.py) builds 41 mutants of the
+flag logic in qtr_regs.sv into one bench and runs +test=lost_flag on each.
+
+12 Speed grades
+===============
+
+The block is built once and qualified in two grades, told apart by the
+die's part number at chip level. The ID register is the same in both
+(0x51540102), because no register or field differs. The 600 Mbaud grade
+runs rx_clk at 6.666 ns, so four symbols a cycle give at least
+600 Msymbol/s, and the 550 Mbaud grade at 7.272 ns. sys_clk, ring_clk and
+every external delay in nanoseconds are the same in both. Every other
+target is counted on the grade's own clock: setup uncertainty 3% of the
+period, hold uncertainty 50 ps, rx skew 0.5 ns, insertion 3.0 ns, restart
+within 32 rx cycles and 12 cycles from the ADC pins to the soft output.
+The limits are signoff/qtr_g600.limits.toml and signoff/qtr.limits.toml,
+and constraints/qtr_grade.sdc sets the period, the setup uncertainty and
+the Gray bound of the grade.
+
+The budgets that move with the period are listed below.
+
+=====================================  ===============================  ===============================
+Path                                   600 Mbaud, 6.666 ns              550 Mbaud, 7.272 ns
+=====================================  ===============================  ===============================
+setup uncertainty                      0.2 ns                           0.218 ns
+SRAM read to capture register, slow    6.666 - 0.2 - 5.62 - 0.28        7.272 - 0.218 - 5.62 - 0.28
+                                       - 0.16 = 0.41 ns                 - 0.16 = 1.0 ns
+decoder out                            6.666 - 0.2 - 3.3 = 3.17 ns      7.272 - 0.218 - 3.3 = 3.75 ns
+decoder in                             6.666 - 0.2 - 2.9 = 3.57 ns      7.272 - 0.218 - 2.9 = 4.15 ns
+ADC in, setup before insertion         6.666 - 0.2 - 4.0 = 2.47 ns      7.272 - 0.218 - 4.0 = 3.05 ns
+rx reset recovery, one cycle           6.47 ns                          7.05 ns
+Gray buses from rx_clk                 0.8 x 6.666 = 5.33 ns            0.8 x 7.272 = 5.82 ns
+other crossings from or to rx_clk      6.666 ns                         7.272 ns
+restart, 32 cycles                     213 ns                           233 ns
+late loss flag after a return          12 cycles                        11.25 cycles
+=====================================  ===============================  ===============================
+
+One layout serves both grades. It is built and repaired at 6.666 ns and
+judged by sign-off under both sets of limits, each with its own design
+description (design.json, design_g550.json) and SDC. The block is a
+drop-in for releases 1.0 to 1.2: the same outline (2049.12 x 1462.86 um),
+pin positions, macro rows and layers.
