@@ -28,9 +28,9 @@ FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.
                     flow/check_grid.tcl $(FLOW_SDC)
 PLACE_INPUTS     := flow/config.mk flow/scan_stitch.tcl flow/check_place.tcl flow/checks.tcl
 CTS_INPUTS       := flow/config.mk flow/clock_gates.tcl flow/clock_balance.tcl flow/clock_pad.tcl flow/post_cts.tcl \
+                    flow/fastroute.tcl flow/global_route.tcl \
                     flow/spare_cells.tcl flow/spares.tcl flow/eco_cells.tcl flow/sram_pins.tcl flow/clock_skew.tcl
-GRT_INPUTS       := flow/config.mk flow/global_route.tcl flow/fastroute.tcl flow/spare_keepouts.tcl flow/post_grt.tcl \
-                    flow/clock_skew.tcl
+GRT_INPUTS       := flow/config.mk flow/global_route.tcl flow/fastroute.tcl flow/post_grt.tcl flow/clock_skew.tcl
 ROUTE_INPUTS     := flow/config.mk
 
 # A stage runs when the hash of its inputs' content and names, the previous stage's stamp

@@ -12,29 +12,27 @@ Nepheline-QTR integration notes
 ``qtr`` is the quadrant tracking receiver of the modem ASIC, one flat hard
 block on IHP SG13G2 with ten two-port SRAMs. It sits between the quad ADC
 (west), the decoder (east), and the pointing controller and housekeeping
-register ring (north). It runs on three asynchronous clocks: rx_clk at
-137.5 MHz from the ADC, sys_clk at 50 MHz and ring_clk at 25 MHz. Ports,
-registers and behaviour are given in Nepheline-QTR interface, and the
-design in Nepheline-QTR specification. This document gives what the views
-do not carry.
+register ring (north). It runs on three asynchronous clocks: rx_clk from
+the ADC, sys_clk at 50 MHz and ring_clk at 25 MHz. Ports, registers and
+behaviour are given in Nepheline-QTR interface, and the design in
+Nepheline-QTR specification. This document gives what the views do not
+carry.
 
-Release 1.1 (section 10) is release 1.0 with diodes, buffers, hold cells
-and spare cells added by an ECO that moved no cell and left the clock trees
-as they were. Its views come from the variant r11, and its own figures are
-marked r11. They are from run r11, ``make signoff`` at commit 6344e51 in a
-clean checkout, which judged the result with ``signoff run
-signoff/qtr_r11.toml -D variant=r11`` and ran ``scripts/measure.sh r11``.
-Figures marked release are release 1.0's, and the ECO changes them only by
-the few picoseconds that runs/r11.rst lists.
+Release 2.0 is one die in two speed grades: the 600 Mbaud grade with
+rx_clk at 150 MHz (6.666 ns) and the 550 Mbaud grade at 137.5 MHz
+(7.272 ns). The grade is told apart by the die's part number at chip
+level. The ID register reads 0x51540102 in both, as in release 1.2, since
+no register or field differs. Release 2.0 is a drop-in for releases 1.0 to
+1.2: the same outline (2049.12 x 1462.86 um), pin positions, macro rows
+and layers. It has release 1.2's register map, including STATUS.LOST_SEEN,
+and a shorter restart after an rx_clk stop (section 7).
 
-Release 1.0's figures come from the release run. That run is ``make
-signoff`` at commit 3029f11 in a clean checkout. It builds run7
-from the RTL, repairs run7's routed database with the two-pass ECO of
-runs/eco4.rst into the variant eco, judges the result with ``signoff run
-signoff/qtr.toml -D variant=eco``, writes and checks the views, and runs
-``scripts/measure.sh eco``. Sign-off ended in SIGNOFF PASS with 30 checks
-passed and four not applicable, the views' check in VIEWS PASS, and the
-measurements with 8 passed and 0 failed.
+Figures marked rel20 are from release 2.0's run (runs/g600.rst), ``make
+signoff`` in a clean checkout, which builds the block to GDS, judges it
+with ``signoff run signoff/qtr_g600.toml`` and ``signoff run
+signoff/qtr.toml`` (the 550 Mbaud limits), writes and checks the views and
+runs ``scripts/measure.sh release``. Timing figures are the 600 Mbaud
+grade's unless marked.
 
 2 Views
 =======
@@ -394,45 +392,23 @@ the closed lane gates, the ADC capture registers still draw internal power,
 because adc_data keeps changing in idle. The always-running sys domain is
 over a third of the figure.
 
-10 Release 1.1: diodes, SRAM input buffers and spare cells
-==========================================================
+10 SRAM input stages, diodes and spare cells
+============================================
 
-Release 1.1 is release 1.0's routed database with cells added by a scripted
-ECO (``make eco-r11``, flow/eco_r11.tcl), judged by signoff/qtr_r11.toml.
-Every cell of release 1.0 keeps its place, size and connections but for the
-SRAM inputs that a new buffer now drives, and the clock trees are unchanged.
-Sign-off's frozen check holds the ECO's database to release 1.0's.
-
-10.1 Antenna diodes and SRAM input buffers
-------------------------------------------
+10.1 SRAM input stages and antenna diodes
+-----------------------------------------
 
 Read strictly, the kit's antenna deck credits a driver's diffusion on a
 metal layer only where that layer, or one below it, joins the driver to the
 gate. The router's check does the same, but it misses the Metal2 inside each
 SRAM behind its input pins, up to 85 of ratio, and an input port has no
-driver in the block. Under this reading, release 1.0 has three SRAM inputs
-and two input buffers over the limit of 200.
-
-The ECO puts an sg13g2_antennanp on each SRAM input net whose wires exceed
-100 times the gate area, just outside the pin halo, level with the pin, and
-on each input port net over 150, beside its first gate. An SRAM input whose
-net spans more than 150 um is driven from far away, and the diode's branch
-took two such pins over the macro's transition limit in a first attempt.
-Such a pin gets an sg13g2_buf_4 at that place instead, and the diode sits on
-the long net ahead of the buffer. The buffer adds about 0.15 ns to paths
-that have over 4.8 ns of setup slack at the slow corner, and only helps hold
-at the SRAM. A hold pass on a fresh extraction then restores the hold
-margin on the few paths whose wires the router moved beside the new nets.
-
-==========================================  ======  =======
-Cells                                       Count   Run
-==========================================  ======  =======
-diodes on SRAM input nets                   204     r11
-of which ahead of a new buffer              183     r11
-diodes on input port nets                   32      r11
-diode from the router's antenna repair      1       r11
-delay cells from the hold pass              4       r11
-==========================================  ======  =======
+driver in the block. The flow therefore places, after the tree stage and its
+repair, an sg13g2_buf_4 just outside the pin halo, level with the pin, for
+each SRAM input driven from further than 60 um or from a net with other
+loads, and an sg13g2_antennanp beside the halo edge on every SRAM input net
+and beside the first gate of every input port net. The buffer keeps the
+SRAM input transition well inside the macro's 0.595 ns at the slow corner,
+and only helps hold at the SRAM.
 
 10.2 Spare cells
 ----------------
@@ -441,147 +417,61 @@ The spares serve metal-only changes after release. They are placed in
 groups over the registers of each unit, so that a fix finds gates within
 about 100 um. Each group holds the cells below. Inverters, NAND2 and NOR2
 build any small control change. XOR2 and XNOR2 serve the sign and carry
-logic that makes up most of the datapath (7,525 of the netlist's cells are
-XOR2 or XNOR2). The mux selects between two sources, the buf_4 repeats a
-long net, and the two scan flip-flops with reset are the design's own
-register cell, for a missing pipeline stage or a held value.
+logic of the datapath. The two muxes select between sources, the buf_4
+repeats a long net, and the two scan flip-flops with reset are the design's
+own register cell, for a missing pipeline stage or a held value.
 
-=====================  ===============  ======
-Cell                   Master           Count
-=====================  ===============  ======
-inverter               sg13g2_inv_2     2
-NAND2                  sg13g2_nand2_2   2
-NOR2                   sg13g2_nor2_2    2
-XOR2                   sg13g2_xor2_1    1
-XNOR2                  sg13g2_xnor2_1   1
-mux                    sg13g2_mux2_2    1
-buffer                 sg13g2_buf_4     1
-scan flip-flop         sg13g2_sdfrbpq_1 2
-=====================  ===============  ======
+=====================  ================  ======
+Cell                   Master            Count
+=====================  ================  ======
+inverter               sg13g2_inv_2      2
+NAND2                  sg13g2_nand2_2    2
+NOR2                   sg13g2_nor2_2     2
+XOR2                   sg13g2_xor2_1     1
+XNOR2                  sg13g2_xnor2_1    1
+mux                    sg13g2_mux2_2     2
+buffer                 sg13g2_buf_4      1
+scan flip-flop         sg13g2_sdfrbpq_1  2
+=====================  ================  ======
 
-The groups are shared out by unit size, with at least three in each unit,
-as listed below. The 54 groups hold 648 spare cells, 1.55% of the 41,682
-logic cells, and 216 ties. A group's place is a register of its unit: the
-unit's registers are cut into columns by x, in proportion to the unit's
-width and height, and each column into rows by y.
+The groups are shared out by unit size, as listed below. Release 1.2's
+change used 22 spares, all in the register file, ring node and clock
+control, and some of its first choices were out of reach, so those three
+units have more groups than in release 1.1, and every group has a second
+mux. The 58 groups hold 754 spare cells and 232 ties. A group's place is a
+register of its unit: the unit's registers are cut into columns by x, in
+proportion to the unit's width and height, and each column into rows by y.
 
 ===================================================  ======  ============  ============
 Region (registers)                                   Groups  Cells         Flip-flops
 ===================================================  ======  ============  ============
-lane 0 to 3 (alignment buffer and correlator slice)  5 each  60 each       rx_clk
-combiner                                             12      144           rx_clk
-integrator                                           9       108           rx_clk
-report buffer                                        3       36            rx_clk, sys_clk
-register file                                        4       48            sys_clk
-register ring node                                   3       36            ring_clk
-reset and clock control                              3       36            rx_clk, sys_clk
+lane 0 to 3 (alignment buffer and correlator slice)  5 each  65 each       rx_clk
+combiner                                             12      156           rx_clk
+integrator                                           9       117           rx_clk
+report buffer                                        3       39            rx_clk, sys_clk
+register file                                        6       78            sys_clk
+register ring node                                   4       52            ring_clk
+reset and clock control                              4       52            rx_clk, sys_clk
 ===================================================  ======  ============  ============
 
 Every input, clock and reset pin of a spare is tied low by an sg13g2_tielo
 of at most eight loads, and every output is open. The flip-flops are held in
-reset with their clocks tied, and they are on no scan chain. The spares and
-their ties are dont_touch. ``make check-spares`` counts them by region and
-fails on a group missing, a spare more than 100 um from its unit's
-registers, an input not tied, an output in use or a spare not kept.
+reset with their clocks tied, and they are on no scan chain. The spares are
+placed after the clock trees are built, so the tree builder never sees
+their tied clocks, and they and their ties are dont_touch. ``make
+check-spares`` counts the spares by region and fails on a group missing, a
+spare more than 100 um from its unit's registers, an input not tied, an
+output in use or a spare not kept.
 
-The spare flip-flops wait off the clock trees. Joining 108 extra sinks now
-would move the release's rx tree, whose skew is 0.44 ns against 0.5 ns at
-the slow corner, and would draw clock power in idle. A change that uses a
-spare flip-flop must connect its clock pin to the nearest leaf net of its
-domain in the same metal change and time the result. Each flip-flop is
-named for its domain (for example spare_regs_1_sys_flop_0), and the frozen
-check excepts the flip-flops by name, because it counts them as new
-registers of the logic and the clock trees.
+The signal wires of the release may pass over a spare's output pin, as
+they did over several spares of release 1.1 near the register file. A
+Metal2 keep-out over each spare output was tried in the flow, and the
+router could not reach the spares' own inputs under it (929 shorts with
+the tie wires after five passes), so release 2.0 has no keep-out. A metal
+change must route to a spare's output around the wires above it, or pick
+another spare of the group.
 
-11 Release 1.2: loss flag on spare cells
-========================================
-
-Release 1.2 adds STATUS.LOST_SEEN and the ID value 0x51540102
-(Nepheline-QTR interface, sections 7.2 and 7.5). It is made in metal only
-on release 1.1's routed database by ``make eco-r12`` (flow/eco_r12.tcl),
-into the variant r12. The ports, the outline, the power grid and every
-cell's master and place are those of release 1.1, so a floorplan or LEF of
-release 1.1 stays valid. The Liberty views and the netlist change with the
-new logic and are written again (``make views VARIANT=r12``).
-
-11.1 Tapped nets and clock leaves
----------------------------------
-
-The change reads six existing nets of the register file. Their loads were
-counted before the spares were chosen, against the kit's fanout limit of 8,
-and are listed below with those the change adds.
-
-==============================  =============================  =====  =====  =====
-Function                        Net                            Before Added  After
-==============================  =============================  =====  =====  =====
-request not valid               _074118_                       2      1      3
-address not STATUS              _073076_                       2      1      3
-not a valid read of ID          _072784_                       1      1      2
-request is a write              u_regs.access_write            4      2      6
-write data bit 3                u_regs.access_wdata[3]         4      1      5
-synchronized loss indication    net25430                       1      3      4
-==============================  =============================  =====  =====  =====
-
-No tapped net was full, so no spare buffer splits one. Of the 21 sys_clk
-leaf nets whose drivers lie within 100 um of the two spare flip-flops, 15
-already drive 8 sinks. The flip-flops join clknet_leaf_38_sys_clk_regs
-(6 sinks before, 15 um from its driver) and clknet_leaf_43_sys_clk_regs
-(7 sinks before, 24 um away), the nearest leaves with room. Their resets
-join two buffered reset nets of the register file (net23691 and net23688,
-now 8 and 7 loads), and sign-off's equivalence check proves each
-flip-flop's reset equal to the sys domain's reset of the patched RTL.
-Their scan enables join the nearest scan enable nets with room.
-
-11.2 Gates and spares
----------------------
-
-The change uses 22 spares of the regs, ring and clkrst regions. The gates
-are listed below. Each chosen spare is the nearest free one of its kind to
-the middle of its inputs' drivers and its loads, at most 160 um from it. The flow's own DRC pass left
-shorts at the output pins of spare_regs_3_inv_0 and spare_ring_0_mux2_0,
-whose pins release 1.1's wires had covered, so the script was run again
-without them (``make eco-r12`` runs it up to five times, each time leaving
-out the spares beside a short on a net of the change).
-
-============================  ===========================  =========================================
-Function                      Spare                        Inputs
-============================  ===========================  =========================================
-status_access (nor2)          spare_regs_3_nor2_1          request not valid, address not STATUS
-status_idle (inv)             spare_regs_3_inv_1           status_access
-status_read (nor2)            spare_ring_0_nor2_0          status_idle, write
-status_write_n (nand2)        spare_ring_0_nand2_0         status_access, write
-clear_ready_n (nand2)         spare_clkrst_2_nand2_0       write data bit 3, lost_armed
-lost_clear (nor2)             spare_ring_0_nor2_1          status_write_n, clear_ready_n
-arm_n (nand2)                 spare_ring_0_nand2_1         status_read, lost_seen
-seen_hold_n (nor2)            spare_regs_3_nor2_0          loss, lost_seen
-seen_hold (inv)               spare_ring_0_inv_0           seen_hold_n
-seen_next (mux2)              spare_regs_3_mux2_0          seen_hold, loss, select lost_clear
-armed_n (inv)                 spare_regs_2_inv_1           lost_armed
-armed_hold (nand2)            spare_regs_3_nand2_1         armed_n, arm_n
-armed_keep (nor2)             spare_clkrst_2_nor2_1        loss, lost_clear
-armed_next (mux2)             spare_regs_2_mux2_0          0 (tie), armed_hold, select armed_keep
-rdata3_n (inv)                spare_ring_0_inv_1           former D of u_regs.sys_ack_rdata[3]
-rdata3_next (nand2)           spare_regs_3_nand2_0         rdata3_n, arm_n
-rdata1_n (inv)                spare_clkrst_2_inv_0         former D of u_regs.sys_ack_rdata[1]
-rdata1_next (nand2)           spare_clkrst_2_nand2_1       rdata1_n, not a valid read of ID
-error_keep_n (nand2)          spare_regs_2_nand2_1         former D of u_regs.sys_ack_error, status_write_n
-error_next (inv)              spare_regs_2_inv_0           error_keep_n
-lost_seen (flip-flop)         spare_regs_3_sys_flop_0      seen_next
-lost_armed (flip-flop)        spare_regs_3_sys_flop_1      armed_next
-============================  ===========================  =========================================
-
-The D pins of u_regs.sys_ack_rdata[3], u_regs.sys_ack_rdata[1] and
-u_regs.sys_ack_error move from their former nets to rdata3_next,
-rdata1_next and error_next. Every other input of a used spare that the
-change does not need keeps its tie.
-
-11.3 Scan
----------
-
-Both flip-flops join scan chain 6 ahead of
-u_regs.bank_dec_latency[2], on the scan input net that that register had
-(from u_regs.restart_count[1]). Left off the chain, the flag and its arm
-would take no scan patterns, and the gates in front of them would be
-tested only through the read data registers. Chain 6 is therefore two
-flip-flops longer than in release 1.1 (438), and a scan pattern for
-release 1.2 must count them.
+A change that uses a spare flip-flop must connect its clock pin to a leaf
+net of its domain with room under the kit's fanout limit of 8 in the same
+metal change, and time the result. Each flip-flop is named for its domain
+(for example spare_regs_1_sys_flop_0).

@@ -6,6 +6,3 @@
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-
-# Spare outputs stay reachable for a metal change
-source $::env(QTR_ROOT)/flow/spare_keepouts.tcl

@@ -400,19 +400,6 @@ proc check {} {
 # -------------------------------------------------------------------------
 # Spare cells, by region
 # -------------------------------------------------------------------------
-# A Metal2 obstruction over the whole of a box
-proc covered {block box} {
-  foreach obstruction [$block getObstructions] {
-    set area [$obstruction getBBox]
-    if {[[$area getTechLayer] getName] eq "Metal2"
-        && [$area xMin] <= [$box xMin] && [$area yMin] <= [$box yMin]
-        && [$area xMax] >= [$box xMax] && [$area yMax] >= [$box yMax]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 proc check_spares {} {
   # QTR_SPARES=1 expects the plan of flow/spares.tcl, otherwise none. Each group
   # must lie within 100 um of its region's registers, with its inputs tied low
@@ -454,7 +441,6 @@ proc check_spares {} {
       set far     0
       set loose   0
       set taken   0
-      set open_pins 0
       set points  [spare_region_points $block $prefixes]
       foreach inst $cells {
         set master [[$inst getMaster] getName]
@@ -519,21 +505,12 @@ proc check_spares {} {
         if {![$inst isDoNotTouch]} {
           incr loose
         }
-
-        # An unused spare's output keeps a Metal2 keep-out over its pin
-        if {!$in_use} {
-          foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && ![covered $block [$iterm getBBox]]} {
-              incr open_pins
-            }
-          }
-        }
       }
       set cells_count [expr {$gates + $flops}]
       incr total $cells_count
-      expect {$cells_count == $groups * $group_size && $flops == 2 * $groups && $far == 0 && $loose == 0 && $open_pins == 0} \
-        [format "%-10s %2d spare groups: %3d gates, %2d flip-flops (%s), %2d ties, %d beyond 100 um, %d in use as named, %d untied inputs, used outputs or cells not kept, %d unused outputs without a keep-out" \
-           $region $groups $gates $flops [join [lsort -unique $domains] /] $ties $far $taken $loose $open_pins]
+      expect {$cells_count == $groups * $group_size && $flops == 2 * $groups && $far == 0 && $loose == 0} \
+        [format "%-10s %2d spare groups: %3d gates, %2d flip-flops (%s), %2d ties, %d beyond 100 um, %d in use as named, %d untied inputs, used outputs or cells not kept" \
+           $region $groups $gates $flops [join [lsort -unique $domains] /] $ties $far $taken $loose]
     }
     dict for {name seen} $used {
       if {!$seen} {
