@@ -31,6 +31,12 @@ r11c     (3)       ECO, GDS   +0.373            +0.045           not measured   
 r11d     (3)       ECO, GDS   +0.373            +0.079           0.447 ns        (ECO)       0, 0          882,410, 57.8%
 r11      6344e51   ECO, GDS   +0.373            +0.079           0.447 ns        (ECO)       0, 0          882,410, 57.8%
 r12      2bd0c89   ECO, GDS   +0.373            +0.079           0.447 ns        (ECO)       114 (4), 0    882,410, 57.8%
+g1       (5)       tree       -0.325 (287)      not measured     0.300 ns (6)    not run     not run       not measured
+g2       (5)       GRT        -0.292 (139) (6)  not measured     0.651 ns (6)    0           not run       not measured
+x7_p1    (5)       route      not measured      not measured     0.609 ns        0           not run       not measured
+x7_p2    (5)       route      not measured      not measured     0.396 ns        0           not run       not measured
+base     (7)       route      not measured      not measured     not measured    0           946, not run  not measured
+release  (8)       ECO, GDS   see (8)           see (8)          0.419 ns        0           0, 0          see (8)
 =======  ========  =========  ================  ===============  ==============  ==========  ============  ======================
 
 (1) run6 is run5 with the dummy loads moved beside their drivers, the change
@@ -57,6 +63,22 @@ signed off all three releases and exited 0 (release 1.2's run of record).
 The router's 114 markers are its non-default rule's spacing between clock
 nets, untouched by the change, and the supply rails. The KLayout deck found
 none.
+
+(5) Release 2.0's trials at 6.666 ns (runs/g600.rst), in the working
+checkout: g1 and g2 on the folded RTL before and after the first correlator
+change, x7_p1 and x7_p2 the tree stage's padding on the placement estimate
+and on global route, tried on release 1.0's placement (7.272 ns) and routed
+without repair.
+
+(6) The flow's own estimate of the stage named, not sign-off's.
+
+(7) base with Metal2 keep-outs over the spare outputs: detailed routing
+stalled at 946 markers after six passes and was stopped.
+
+(8) release is base without the keep-outs, routed and repaired by ``make
+eco``, in the working checkout at commit 4ba7fc1's flow scripts; its
+sign-off figures are in runs/g600.rst. rx skew is scripts/clock_report.tcl
+on the ECO's extraction of base.
 
 Setup is sign-off's at the slow corner in func and hold the worst corner's,
 with the number of failing endpoints; rx skew is scripts/clock_report.tcl on
