@@ -62,7 +62,7 @@
       "+test=cfg_stopped +seed=5",
       "+test=reset +seed=6",
       "+test=backpressure +seed=7",
-      "+test=extremes +seed=8",
+      "+test=extremes +seed=11",
       "+test=model",
       "+test=campaign +seed=9 +stops=11",
       "+test=lost_flag +seed=10"

@@ -27,22 +27,22 @@ no register or field differs. Release 2.0 is a drop-in for releases 1.0 to
 and layers. It has release 1.2's register map, including STATUS.LOST_SEEN,
 and a shorter restart after an rx_clk stop (section 7).
 
-Figures marked rel20 are from release 2.0's run (runs/g600.rst), ``make
-signoff`` in a clean checkout, which builds the block to GDS, judges it
-with ``signoff run signoff/qtr_g600.toml`` and ``signoff run
-signoff/qtr.toml`` (the 550 Mbaud limits), writes and checks the views and
-runs ``scripts/measure.sh release``. Timing figures are the 600 Mbaud
-grade's unless marked.
+Figures marked g600 are from release 2.0's database (run g600): the flow's
+variant base, repaired by ``make eco`` into the variant release, judged by
+``signoff run signoff/qtr_g600.toml`` and by ``signoff run
+signoff/qtr.toml`` (the 550 Mbaud limits) and measured by
+``scripts/measure.sh release``. Timing figures are the 600 Mbaud grade's
+unless marked.
 
 2 Views
 =======
 
-The views below are delivered with the block. ``make views VARIANT=name``
-writes them into build/views/name from the variant's routed database and
-from sign-off's extraction of each corner, which it takes from
-build/signoff/qtr-name/parasitics (``SPEF_DIR=`` names another folder). The
-recipe stops when an extraction is missing, so it runs after sign-off's
-parasitics step.
+The views below are delivered with the block. ``make views
+VIEWS_VARIANT=name`` writes them into build/views/name from the variant's
+routed database and from sign-off's extraction of each corner, which it
+takes from build/signoff/qtr_g600-name/parasitics (``SPEF_DIR=`` names
+another folder). The variant is release unless named. The recipe stops when
+an extraction is missing, so it runs after sign-off's parasitics step.
 
 ==================  ======================================================  =====================================
 View                Content                                                 File
@@ -56,30 +56,40 @@ Netlist             final Verilog netlist with scan chains, without         qtr.
                     filler cells
 SPEF                sign-off's extraction, maximum RC at slow, minimum      qtr_slow.spef, qtr_typ.spef,
                     at fast                                                 qtr_fast.spef
-SDC                 constraints of both modes and their crossing bounds     qtr_func.sdc, qtr_shift.sdc,
+SDC                 constraints of both modes at each grade, the grade's    qtr_func.sdc, qtr_shift.sdc,
+                    rx_clk period and the crossing bounds                   qtr_func_g550.sdc,
+                                                                            qtr_shift_g550.sdc, qtr_grade.sdc,
                                                                             qtr_crossings.sdc
 ==================  ======================================================  =====================================
+
+The functional and shift constraints take the rx_clk period from
+qtr_grade.sdc, which gives the 600 Mbaud grade's 6.666 ns. For the
+550 Mbaud grade, qtr_func_g550.sdc and qtr_shift_g550.sdc set 7.272 ns and
+then read them. The rx_clk setup uncertainty is 3% of the period in both
+grades (0.200 ns and 0.218 ns).
 
 Each Liberty view is written by write_timing_model in a session of its own,
 because with several corners loaded the fast view takes the slow
 clock-to-output. The sessions read constraints/qtr_views.sdc, which is the
-functional mode without set_driving_cell, so that no arc carries the
-sg13g2_buf_4 that sign-off puts on every input, the clock pins included.
-The integrator's own drivers are timed into the pin capacitances of the
-view. The arcs are nominal. The OCV derates of sign-off are not in them and
-are applied at the next level. Each output has one clock-to-output arc, the
-latest path at that corner, so hold at a downstream register is read from
-the fast view. VDD and VSS are supply pins of the cell.
+functional mode of the 600 Mbaud grade without set_driving_cell, so that no
+arc carries the sg13g2_buf_4 that sign-off puts on every input, the clock
+pins included. The integrator's own drivers are timed into the pin
+capacitances of the view. The arcs are nominal. The OCV derates of sign-off
+are not in them and are applied at the next level. Each output has one
+clock-to-output arc, the latest path at that corner, so hold at a
+downstream register is read from the fast view. VDD and VSS are supply pins
+of the cell.
 
-``make check-views VARIANT=name`` holds the views to each other and to
-sign-off's timing of the same run (``SIGNOFF_DIR=`` names the run). It
-needs the KLayout Python module, which ``$PYTHON_EXE`` has. The
-netlist, the LEF, each Liberty view, each SPEF and the GDS labels must have
-the same ports with the same directions, every signal pin must lie on the
-block's edge with its label on it, and VDD and VSS must be TopMetal1 pins.
-Each SPEF must be the file that sign-off extracted, and the netlist must
-hold the cell instances of the netlist that sign-off wrote of the database
-it judged, so views of a database rebuilt after sign-off fail.
+``make check-views VIEWS_VARIANT=name`` holds the views to each other and
+to sign-off's timing of the same variant at the 600 Mbaud grade, in
+build/signoff/qtr_g600-name (``SIGNOFF_DIR=`` names another run). It needs
+the KLayout Python module, which ``$PYTHON_EXE`` has. The netlist, the LEF,
+each Liberty view, each SPEF and the GDS labels must have the same ports
+with the same directions, every signal pin must lie on the block's edge
+with its label on it, and VDD and VSS must be TopMetal1 pins. Each SPEF
+must be the file that sign-off extracted, and the netlist must hold the
+cell instances of the netlist that sign-off wrote of the database it
+judged, so views of a database rebuilt after sign-off fail.
 
 Timing is compared at every port that sign-off reports in func at each
 corner. From the view's setup, hold or clock-to-output arc, the script
@@ -96,26 +106,25 @@ driver, twice the domain's latest insertion and the arc. The 50 ps covers
 the driver delay into a lumped capacitance where sign-off sees the net's
 RC, and the ideal pin transition of the views. A slow view written from
 the typical corner, and views with the clock driver in their arcs, were
-tried on an earlier run (eco1, runs/eco1.rst) and both fell outside. por_n
-is not compared, because it has no port budget but a bound of one rx_clk
-period that ignores clock latency.
+tried on an earlier run (run eco1) and both fell outside. por_n is not
+compared, because it has no port budget but a bound of one rx_clk period
+that ignores clock latency.
 
-The check on the views of the release run and of run r11, written by
-scripts/write_views.tcl from sign-off's extraction, is summarized below.
+The check on the views of release 2.0, written by scripts/write_views.tcl
+from sign-off's extraction and held to sign-off's timing at the 600 Mbaud
+grade, is summarized below. Every port check lay within its tolerance at
+every corner.
 
 =======  ============  =============================  =======
 Corner   Port checks   Sign-off less view             Run
 =======  ============  =============================  =======
-slow     663           -0.327 to +0.020 ns            release
-typical  663           -0.192 to +0.019 ns            release
-fast     664           -0.120 to +0.022 ns            release
-slow     663           -0.327 to +0.020 ns            r11
-typical  663           -0.192 to +0.019 ns            r11
-fast     664           -0.120 to +0.025 ns            r11
+slow     664           -0.349 to +0.025 ns            g600
+typical  664           -0.208 to +0.022 ns            g600
+fast     664           -0.132 to +0.024 ns            g600
 =======  ============  =============================  =======
 
-At slow and typical the hold of pnt_report_ready is not compared, because
-no endpoint's worst path in sign-off's report starts there.
+The views were not held to sign-off's timing at the 550 Mbaud grade's
+period.
 
 3 Pins
 ======
@@ -123,17 +132,16 @@ no endpoint's worst path in sign-off's report starts there.
 The pin sides are fixed and are listed below. Positions and layers are
 given by the LEF.
 
-=============================================  ==========  =============================================
-Ports                                          Side        Place
-=============================================  ==========  =============================================
-adc_data, quadrants 0 and 1                    west        beside the south lane band
-adc_data, quadrants 2 and 3                    west        beside the north lane band
-rx_clk                                         west        between the two groups of ADC pins
-dec_soft_data, dec_soft_valid, dec_decision,   east        middle of the edge
-dec_decision_valid
-pnt_*, ring_*, sys_clk, ring_clk, por_n        north       east part of the edge
-scan_en, scan_mode, scan_in, scan_out          north       east part of the edge
-=============================================  ==========  =============================================
+===============================================================  ==========  =============================================
+Ports                                                            Side        Place
+===============================================================  ==========  =============================================
+adc_data, quadrants 0 and 1                                      west        beside the south lane band
+adc_data, quadrants 2 and 3                                      west        beside the north lane band
+rx_clk                                                           west        between the two groups of ADC pins
+dec_soft_data, dec_soft_valid, dec_decision, dec_decision_valid  east        middle of the edge
+pnt_*, ring_*, sys_clk, ring_clk, por_n                          north       east part of the edge
+scan_en, scan_mode, scan_in, scan_out                            north       east part of the edge
+===============================================================  ==========  =============================================
 
 Sign-off times every input as driven by a sg13g2_buf_4 and every output
 as loaded with 10 fF.
@@ -142,40 +150,45 @@ as loaded with 10 fF.
 ========
 
 The three clocks are asynchronous to each other and need no balancing
-against each other. Their sources are listed below.
+against each other. Their sources are listed below. rx_clk runs at the
+frequency of the die's speed grade.
 
-==========  =========  =========  ==========================================  ==========================================
-Clock       Frequency  Period     Source                                      Behaviour
-==========  =========  =========  ==========================================  ==========================================
-rx_clk      137.5 MHz  7.272 ns   ADC, forwarded with its data, west pin      stops when the front end powers down or
-                                                                              loses lock
-sys_clk     50 MHz     20 ns      terminal reference, north pin               always running
-ring_clk    25 MHz     40 ns      housekeeping controller, north pin          stopped between ring transactions
-==========  =========  =========  ==========================================  ==========================================
+===================  =========  =========  ==========================================  ==========================================
+Clock                Frequency  Period     Source                                      Behaviour
+===================  =========  =========  ==========================================  ==========================================
+rx_clk, 600 Mbaud    150 MHz    6.666 ns   ADC, forwarded with its data, west pin      stops when the front end powers down or
+                                                                                       loses lock
+rx_clk, 550 Mbaud    137.5 MHz  7.272 ns   as above                                    as above
+sys_clk              50 MHz     20 ns      terminal reference, north pin               always running
+ring_clk             25 MHz     40 ns      housekeeping controller, north pin          stopped between ring transactions
+===================  =========  =========  ==========================================  ==========================================
 
-The insertion of each tree is given below in ns for the release run, as
-the earliest and latest arrival of the rising edge. The view figures are
-the rising minimum and maximum clock tree paths of the Liberty view from
-the pin, without a driver. The measured figures are scripts/clock_report.tcl
-on the run's database with sign-off's extraction of the corner, with the
+The insertion of each tree is given below in ns for release 2.0, as the
+earliest and latest arrival of the rising edge. The view figures are the
+rising minimum and maximum clock tree paths of the Liberty view from the
+pin, without a driver. The measured figures are scripts/clock_report.tcl
+on the release database with sign-off's extraction of the corner, with the
 sg13g2_buf_4 on the clock pin and without derates, over every register and
-SRAM clock pin. The mean arrival is sign-off's figure for the corner, which
-the port budgets count from. It is the mean over the domain's register
-clock pins, the SRAMs aside, of each pin's arrival midway between its early
-and late derated values, with the same driver.
+SRAM clock pin. The 20 tied BIST clock pins of the SRAMs and the 116 tied
+clock pins of the spare flip-flops are left out. The mean arrival is sign-off's figure for the
+corner, which the port budgets count from. It is the mean over the
+domain's register clock pins, the SRAMs aside, of each pin's arrival
+midway between its early and late derated values, with the same driver.
+The tree does not depend on the grade, and sign-off gave the same mean
+arrivals under the 550 Mbaud limits.
 
 ==========  ========  ==============  ==============  ========  ========  ============  =======
 Clock       Corner    View            Measured        Skew      Sinks     Mean arrival  Run
 ==========  ========  ==============  ==============  ========  ========  ============  =======
-rx_clk      slow      1.706 to 2.148  1.995 to 2.439  0.444     4,690     2.087         release
-rx_clk      typical   1.104 to 1.438  1.267 to 1.609  0.342     4,690     1.339         release
-rx_clk      fast      0.762 to 1.047  0.857 to 1.144  0.288     4,690     0.913         release
-sys_clk     slow      0.686 to 1.060  0.948 to 1.325  0.377     460       1.109         release
-sys_clk     typical   0.459 to 0.721  0.605 to 0.870  0.265     460       0.714         release
-sys_clk     fast      0.330 to 0.532  0.412 to 0.617  0.205     460       0.492         release
-ring_clk    slow      0.367 to 0.628  0.499 to 0.762  0.262     95        0.563         release
-ring_clk    typical   0.243 to 0.441  0.318 to 0.518  0.200     95        0.362         release
-ring_clk    fast      0.171 to 0.330  0.212 to 0.374  0.163     95        0.248         release
+rx_clk      slow      1.927 to 2.364  2.233 to 2.676  0.442     4,781     2.309         g600
+rx_clk      typical   1.255 to 1.555  1.428 to 1.733  0.305     4,781     1.475         g600
+rx_clk      fast      0.863 to 1.113  0.964 to 1.214  0.250     4,781     1.000         g600
+sys_clk     slow      0.767 to 1.110  1.070 to 1.391  0.321     462       1.246         g600
+sys_clk     typical   0.492 to 0.781  0.657 to 0.932  0.275     462       0.812         g600
+sys_clk     fast      0.349 to 0.585  0.436 to 0.673  0.237     462       0.568         g600
+ring_clk    slow      0.389 to 0.630  0.518 to 0.760  0.241     95        0.594         g600
+ring_clk    typical   0.255 to 0.430  0.329 to 0.505  0.176     95        0.383         g600
+ring_clk    fast      0.180 to 0.312  0.222 to 0.355  0.133     95        0.262         g600
 ==========  ========  ==============  ==============  ========  ========  ============  =======
 
 The ADC forwards rx_clk with its data, and its window (data changes 3.3 to
@@ -186,7 +199,7 @@ registers uses up hold slack, and the slacks in section 5 give what is
 left. The chip must bring rx_clk and adc_data from the ADC to the block's
 pins with no more relative delay than those slacks allow. The clock may
 arrive later than the data by at most the ADC's hold slack, and the data
-later than the clock by at most its setup slack.
+later than the clock by at most its setup slack at the grade's period.
 
 The decoder, the pointing controller and the register ring are on-chip
 neighbours clocked from the same distributed clocks. Their budgets count
@@ -198,34 +211,41 @@ the same arrival less the driver, from the clock pin.
 ==============
 
 The budgets of the functional mode and the worst slack that sign-off
-reported over the three corners are listed below. An ADC budget counts
-from rx_clk at the pins, every other one from the mean arrival of its
-clock (section 4). Budgets apply in func. In shift, every port keeps its
+reported over the three corners at the 600 Mbaud grade are listed below.
+An ADC budget counts from rx_clk at the pins, every other one from the mean
+arrival of its clock (section 4). The budgets are the same in nanoseconds
+at both grades. Budgets apply in func. In shift, every port keeps its
 functional budget on the 40 ns clocks, and the scan ports have 8 ns.
 
-====================================  ========  =================  ========  =======================  ======================  =======
-Ports                                 Clock     Budget (max, min)  Counted   Worst setup slack        Worst hold slack        Run
-                                                                   from
-====================================  ========  =================  ========  =======================  ======================  =======
-adc_data (in)                         rx_clk    4.0, 3.3 ns        pin       3.656 ns, fast           1.355 ns, slow          release
-dec_decision, dec_decision_valid      rx_clk    2.9, 0.0 ns        mean      2.346 ns, slow           0.141 ns, fast          release
-(in)
-dec_soft_data, dec_soft_valid (out)   rx_clk    3.3, 0.0 ns        mean      2.550 ns, slow           0.149 ns, fast          release
-pnt_report_ready (in)                 sys_clk   8.0, 0.0 ns        mean      8.804 ns, slow           0.311 ns, fast          release
-pnt_report_data, pnt_report_valid,    sys_clk   9.0, 0.0 ns        mean      9.204 ns, slow           0.193 ns, fast          release
-pnt_report_first, pnt_rx_lost (out)
-ring_in_data, ring_in_frame (in)      ring_clk  20.0, 0.0 ns       mean      17.492 ns, slow          0.112 ns, fast          release
-ring_out_data, ring_out_frame (out)   ring_clk  18.0, 0.0 ns       mean      20.237 ns, slow          0.125 ns, fast          release
-scan_in[5:0], scan_out[5:0]           rx_clk    2.0, 0.0 ns        mean      3.389 ns, slow           0.158 ns, fast          release
-scan_in[6], scan_out[6]               sys_clk   4.0, 0.0 ns        mean      14.513 ns, slow          0.145 ns, fast          release
-scan_in[7], scan_out[7]               ring_clk  8.0, 0.0 ns        mean      29.564 ns, slow          0.332 ns, fast          release
-====================================  ========  =================  ========  =======================  ======================  =======
+========  =====================================  =================  ========  =================  =================  =======
+Clock     Ports                                  Budget (max, min)  Counted   Worst setup slack  Worst hold slack   Run
+                                                                    from
+========  =====================================  =================  ========  =================  =================  =======
+rx_clk    adc_data (in)                          4.0, 3.3 ns        pin       3.139 ns, fast     1.074 ns, slow     g600
+rx_clk    dec_decision, dec_decision_valid (in)  2.9, 0.0 ns        mean      1.715 ns, slow     0.120 ns, fast     g600
+rx_clk    dec_soft_data, dec_soft_valid (out)    3.3, 0.0 ns        mean      1.901 ns, slow     0.150 ns, fast     g600
+sys_clk   pnt_report_ready (in)                  8.0, 0.0 ns        mean      8.648 ns, slow     0.268 ns, fast     g600
+sys_clk   pnt_report_data, pnt_report_valid,     9.0, 0.0 ns        mean      8.953 ns, slow     0.320 ns, fast     g600
+          pnt_report_first, pnt_rx_lost (out)
+ring_clk  ring_in_data, ring_in_frame (in)       20.0, 0.0 ns       mean      17.459 ns, slow    0.338 ns, fast     g600
+ring_clk  ring_out_data, ring_out_frame (out)    18.0, 0.0 ns       mean      20.293 ns, slow    0.105 ns, fast     g600
+rx_clk    scan_in[5:0], scan_out[5:0]            2.0, 0.0 ns        mean      2.686 ns, slow     0.129 ns, fast     g600
+sys_clk   scan_in[6], scan_out[6]                4.0, 0.0 ns        mean      13.938 ns, slow    0.119 ns, fast     g600
+ring_clk  scan_in[7], scan_out[7]                8.0, 0.0 ns        mean      29.531 ns, slow    0.329 ns, fast     g600
+========  =====================================  =================  ========  =================  =================  =======
+
+Sign-off of the same database under the 550 Mbaud limits, at 7.272 ns,
+gave worst setup slacks of 3.727 ns on adc_data at fast, and of 2.302 ns on
+the decisions, 2.489 ns on the soft outputs and 3.274 ns on scan_in[5:0]
+and scan_out[5:0] at slow. Its hold slacks and its sys_clk and ring_clk
+setup slacks are those of the table.
 
 An input budget is the latest and earliest arrival of the data after the
 clock edge outside, and an output budget is the time that the receiver
 needs before and after its edge. por_n is asynchronous. Its wire to the
-reset synchronizers is bounded by one rx_clk period (7.272 ns) without
-clock latency.
+reset synchronizers is bounded by one rx_clk period without clock latency,
+which is 6.666 ns at the 600 Mbaud grade and 7.272 ns at the 550 Mbaud
+grade.
 
 6 Reset release
 ===============
@@ -247,9 +267,11 @@ rx_clk      third rx_clk edge after por_n rises                alignment buffers
                                                                integrator and report writer, one stage each
 ==========  =================================================  ====================================================
 
-The least recovery and removal slacks of the release run, in func, were
-3.827 ns and 0.576 ns at slow, 5.092 ns and 0.283 ns at typical, and
-5.810 ns and 0.150 ns at fast.
+The least recovery and removal slacks of run g600 in func at the 600 Mbaud
+grade were 2.887 ns and 0.837 ns at slow, 4.261 ns and 0.435 ns at typical,
+and 5.014 ns and 0.217 ns at fast. Under the 550 Mbaud limits the least
+recovery slacks were 3.475 ns, 4.849 ns and 5.602 ns at the same corners,
+and the removal slacks were the same as at 600 Mbaud.
 
 7 Clock stop and restart
 ========================
@@ -257,18 +279,20 @@ The least recovery and removal slacks of the release run, in func, were
 sys_clk must always run. rx_clk may stop at any time, and ring_clk may stop
 between ring transactions. The behaviour seen at the ports is listed below
 with the limits of the specification and the worst cases of the testbench's
-two rx_stop runs (seeds 1 and 2) in the release run's sign-off, on
-random-phase stops of rx_clk. Sign-off's gate-level simulation of the same
-runs, on the synthesized and the final netlist, gave the same figures.
+two rx_stop runs (seeds 1 and 2), on random-phase stops of rx_clk, in
+release 2.0's sign-off at each grade's period. The flag limit is in
+nanoseconds and the restart limit in rx_clk cycles of the grade.
+Sign-off's gate-level simulation of the same runs, on the synthesized and
+the final netlist, gave the same figures at both grades.
 
-=================================================  ===============  =======================  =======
-Event at the ports                                 Limit            Measured                 Run
-=================================================  ===============  =======================  =======
-pnt_rx_lost rises after the last rx_clk edge       200 ns           135 and 141 ns           release
-pnt_rx_lost falls after rx_clk returns             none             106 and 105 ns           release
-valid soft words after rx_clk returns              32 cycles        24 and 26 cycles         release
-register writes or reports lost                    none             none                     release
-=================================================  ===============  =======================  =======
+=================================================  ===============  ==================  ==================  =======
+Event at the ports                                 Limit            600 Mbaud grade     550 Mbaud grade     Run
+=================================================  ===============  ==================  ==================  =======
+pnt_rx_lost rises after the last rx_clk edge       200 ns           139 and 133 ns      131 and 137 ns      g600
+pnt_rx_lost falls after rx_clk returns             none             98 and 107 ns       111 and 108 ns      g600
+valid soft words after rx_clk returns              32 cycles        19 and 21 cycles    17 and 23 cycles    g600
+register writes or reports lost                    none             none                none                g600
+=================================================  ===============  ==================  ==================  =======
 
 dec_soft_valid falls at a restart and rises again with the first word made
 of fresh samples. The interval that a stop cuts is reported with its
@@ -276,30 +300,32 @@ interrupted flag, and a register written while rx_clk is stopped takes
 effect when it returns. Idle, entered by clearing RX_CTRL.ENABLE, drops
 dec_soft_valid before the lane, combiner and integrator clocks stop.
 Nepheline-QTR interface, section 6, gives the details. The stop and restart
-campaign over every scenario, on the RTL and on the release run's final
-netlist, is given in Nepheline-QTR measurements, section 6.4.
+campaign of release 2.0 over every scenario, on the RTL at both periods, is
+given in the record of run g600, section 1. The campaign was not run on
+release 2.0's final netlist.
 
 8 Scan
 ======
 
 The block has eight scan chains, stitched after placement. In shift,
-scan_mode and scan_en are 1, every clock pin runs at 25 MHz and por_n is
-held at 1. With scan_mode at 1 every register's reset is driven from por_n
-directly, the restart request is held inactive, and the clock gates pass
-the clock while scan_en is 1. The reset synchronizers and reset stage
-registers are not on a chain. In func, scan_en and scan_mode must be 0.
+scan_mode and scan_en are 1, every clock pin runs at 25 MHz in both
+grades, and por_n is held at 1. With scan_mode at 1 every register's reset
+is driven from por_n directly, the restart request is held inactive, and
+the clock gates pass the clock while scan_en is 1. The reset
+synchronizers and reset stage registers are not on a chain. In func,
+scan_en and scan_mode must be 0.
 
-The chains measured by scripts/scan_shift.sh on the release run's
-database, each shifting intact after exactly its length, are listed below.
+The chains measured by scripts/scan_shift.sh on release 2.0's database,
+each shifting intact after exactly its length, are listed below.
 
-=========  ==========  ==============  =======
-Chains     Clock       Flip-flops      Run
-=========  ==========  ==============  =======
-0 to 4     rx_clk      771 each        release
-5          rx_clk      772             release
-6          sys_clk     436             release
-7          ring_clk    91              release
-=========  ==========  ==============  =======
+=============  ==========  ==============  =======
+Chains         Clock       Flip-flops      Run
+=============  ==========  ==============  =======
+0, 1, 3 and 4  rx_clk      786 each        g600
+2 and 5        rx_clk      787 each        g600
+6              sys_clk     438             g600
+7              ring_clk    91              g600
+=============  ==========  ==============  =======
 
 9 Power
 =======
@@ -311,18 +337,18 @@ The block has one supply, VDD, and ground, VSS. Both are vertical
 TopMetal1 straps that run the full height of the block and are its supply
 pins. Inside, the straps feed the Metal1 followpin rails through via
 stacks, and horizontal Metal5 straps over each SRAM feed the SRAMs' Metal4
-bars. Signals use Metal1 to Metal5. The grid of the release run is listed
+bars. Signals use Metal1 to Metal5. The grid of release 2.0 is listed
 below.
 
 ===================  ==================================================  =======
 Item                 Value                                               Run
 ===================  ==================================================  =======
-die                  2049.12 x 1462.86 um                                release
-TopMetal1 straps     27 VDD and 27 VSS, 2.2 um wide, 75.6 um pitch,      release
+die                  2049.12 x 1462.86 um                                g600
+TopMetal1 straps     27 VDD and 27 VSS, 2.2 um wide, 75.6 um pitch,      g600
                      VDD from x = 60.38 um, VSS from x = 22.58 um
-Metal5 core straps   2.0 um wide, 75.6 um pitch, joined to TopMetal1     release
-Metal5 SRAM straps   a pair every 20 um over each SRAM                   release
-Metal1 rails         0.44 um followpins                                  release
+Metal5 core straps   2.0 um wide, 75.6 um pitch, joined to TopMetal1     g600
+Metal5 SRAM straps   a pair every 20 um over each SRAM                   g600
+Metal1 rails         0.44 um followpins                                  g600
 ===================  ==================================================  =======
 
 9.2 IR drop
@@ -331,20 +357,22 @@ Metal1 rails         0.44 um followpins                                  release
 The specification limits the static IR drop to 2.5% on each rail, which is
 30 mV at 1.20 V. In a hierarchy the drops of the levels add, so the block
 takes a share of that limit and the chip grid gets the rest. Sign-off
-measured the block's drop at the typical corner and the workload's
-full-load power (156.0 mW with the SRAMs), fed ideally along the whole
-length of every TopMetal1 strap. The chip grid must therefore contact every
-strap along its length, and deliver the supply to the straps within the
-remainder below.
+measured the block's drop at the typical corner and the full-load power of
+the workload at the 600 Mbaud grade (176.9 mW with the SRAMs), fed ideally
+along the whole length of every TopMetal1 strap. The chip grid must
+therefore contact every strap along its length, and deliver the supply to
+the straps within the remainder below.
 
 =====  ==================  ==============  ======================  =======
 Rail   Block drop          Share of limit  Left to the chip grid   Run
 =====  ==================  ==============  ======================  =======
-VDD    2.56 mV (0.213%)    8.5%            27.4 mV                 release
-VSS    1.94 mV (0.161%)    6.5%            28.1 mV                 release
-VDD    2.61 mV (0.218%)    8.7%            27.4 mV                 r11
-VSS    2.38 mV (0.198%)    7.9%            27.6 mV                 r11
+VDD    3.06 mV (0.255%)    10.2%           26.9 mV                 g600
+VSS    2.83 mV (0.236%)    9.4%            27.2 mV                 g600
 =====  ==================  ==============  ======================  =======
+
+Under the 550 Mbaud limits the workload draws 162.3 mW with the SRAMs, and
+sign-off measured 2.80 mV on VDD and 2.59 mV on VSS, so the remainders
+above cover both grades.
 
 9.3 Idle power
 --------------
@@ -352,9 +380,10 @@ VSS    2.38 mV (0.198%)    7.9%            27.6 mV                 r11
 In idle, rx_clk runs with no link and RX_CTRL.ENABLE cleared, which is the
 satellite's state for most of each orbit. Its standard-cell power must be
 at most 15% of full load. scripts/idle_power.sh runs sign-off's power check
-on the workload run's full-load window (16,050 to 81,498 ns) and its idle
-window (85,603 to 93,603 ns), at the typical corner with sign-off's
-extraction. The SRAMs' own power is left out.
+on the workload run's full-load window (15,372 to 75,366 ns) and its idle
+window (79,306 to 87,306 ns) at the 600 Mbaud grade, at the typical corner
+with sign-off's extraction. The SRAMs' own power is left out. The ratio was
+not measured at the 550 Mbaud grade for release 2.0.
 
 The script then sums sign-off's figure of every instance by clock domain
 and by group, with the groups that sign-off uses: clock tree (every cell
@@ -368,29 +397,29 @@ sign-off's standard-cell figure, and each group to sign-off's own figure
 for it, within 0.1% of the total, or the script fails. The sums use
 sign-off's own instance figures, so only rounding can differ.
 
-The idle window of the release run is split below (``scripts/idle_power.sh
-eco``, 6.040 mW against 99.443 mW at full load, 6.07%).
+The idle window of release 2.0 is split below (``scripts/idle_power.sh
+release``, 6.923 mW against 115.190 mW at full load, 6.01%).
 
-===================================================  ==========  ==========  ========  ==========  ======  =======
-Part of the idle figure                              Clock tree  Registers   Logic     Total       Share   Run
-===================================================  ==========  ==========  ========  ==========  ======  =======
-rx_clk, ahead of every clock gate (86 tree cells,    2.152 mW    0.874 mW              3.026 mW    50.1%   release
-139 registers)
-rx_clk, behind the four lane gates                   0.008 mW    0.532 mW              0.540 mW    8.9%    release
-rx_clk, behind the combiner gate                     0.002 mW    0.012 mW              0.014 mW    0.2%    release
-rx_clk, behind the integrator gate                   0.002 mW    0.003 mW              0.005 mW    0.1%    release
-rx_clk, logic                                                                0.011 mW  0.011 mW    0.2%    release
-sys_clk (ungated tree, 458 registers, logic)         1.238 mW    1.018 mW    0.002 mW  2.258 mW    37.4%   release
-ring_clk (stopped in the window)                     0.000 mW    0.000 mW    0.000 mW  0.000 mW    0.0%    release
-logic reached from input ports only                                          0.183 mW  0.183 mW    3.0%    release
-total                                                3.404 mW    2.439 mW    0.197 mW  6.040 mW    100%    release
-===================================================  ==========  ==========  ========  ==========  ======  =======
+==========================================================  ==========  ==========  ========  ==========  ======  =======
+Part of the idle figure                                     Clock tree  Registers   Logic     Total       Share   Run
+==========================================================  ==========  ==========  ========  ==========  ======  =======
+rx_clk, ahead of every gate (96 tree cells, 139 registers)  2.924 mW    0.958 mW              3.881 mW    56.1%   g600
+rx_clk, behind the four lane gates                          0.010 mW    0.580 mW              0.590 mW    8.5%    g600
+rx_clk, behind the combiner gate                            0.003 mW    0.013 mW              0.016 mW    0.2%    g600
+rx_clk, behind the integrator gate                          0.003 mW    0.001 mW              0.003 mW    0.0%    g600
+rx_clk, logic                                                                       0.008 mW  0.008 mW    0.1%    g600
+sys_clk (ungated tree, 460 registers, logic)                1.206 mW    1.022 mW    0.002 mW  2.230 mW    32.2%   g600
+ring_clk (stopped in the window)                            0.000 mW    0.000 mW    0.000 mW  0.000 mW    0.0%    g600
+logic reached from input ports only                                                 0.194 mW  0.194 mW    2.8%    g600
+tie, spare and filler cells, crossing logic                             0.000 mW    0.001 mW  0.001 mW    0.0%    g600
+total                                                       4.145 mW    2.573 mW    0.204 mW  6.923 mW    100%    g600
+==========================================================  ==========  ==========  ========  ==========  ======  =======
 
 The clock gates leave the rx trunk ahead of them running, and its buffers
-and the registers ahead of the gates are half of the idle figure. Behind
-the closed lane gates, the ADC capture registers still draw internal power,
-because adc_data keeps changing in idle. The always-running sys domain is
-over a third of the figure.
+and the registers ahead of the gates are over half of the idle figure.
+Behind the closed lane gates, the ADC capture registers still draw internal
+power, because adc_data keeps changing in idle. The always-running sys
+domain is about a third of the figure.
 
 10 SRAM input stages, diodes and spare cells
 ============================================

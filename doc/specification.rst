@@ -203,9 +203,10 @@ ring_clk    25 MHz     40 ns      housekeeping controller, north       stopped b
 
 Two modes are signed off. In func the clocks run as above. In shift every
 clock pin runs at 25 MHz, scan_en and scan_mode are 1 and por_n is held
-inactive. Setup uncertainty is 3% of each period (0.2182 ns on rx_clk,
-0.6 ns on sys_clk and 1.2 ns on ring_clk in func, and 1.2 ns on every clock
-in shift). Hold uncertainty is 50 ps.
+inactive. Setup uncertainty is 3% of each period (0.2 ns on rx_clk in the
+600 Mbaud grade and 0.2182 ns in the 550 Mbaud grade, 0.6 ns on sys_clk and
+1.2 ns on ring_clk in func, and 1.2 ns on every clock in shift). Hold
+uncertainty is 50 ps.
 
 3.3 Resets
 ----------
