@@ -300,9 +300,9 @@ interrupted flag, and a register written while rx_clk is stopped takes
 effect when it returns. Idle, entered by clearing RX_CTRL.ENABLE, drops
 dec_soft_valid before the lane, combiner and integrator clocks stop.
 Nepheline-QTR interface, section 6, gives the details. The stop and restart
-campaign of release 2.0 over every scenario, on the RTL at both periods, is
-given in the record of run g600, section 1. The campaign was not run on
-release 2.0's final netlist.
+campaign of release 2.0 over every scenario, on the RTL at both periods
+and on the final netlist at 6.666 ns, is given in the record of run g600,
+section 1.
 
 8 Scan
 ======

@@ -259,11 +259,48 @@ Release 1.2's testbench (eco/r12) adds clearing writes of STATUS.LOST_SEEN
 to the traffic, ring_write and ring_pause scenarios, each a read of STATUS
 and a write of 1 to bit 3 while rx_clk stops or ring_clk pauses, and checks
 the flag at every later read. ``make r12-campaign`` runs the campaign on
-the patched sources. With 20 seeds it passed 220 runs (2,521 stops of
+the patched sources at commit 2bd0c89. With 20 seeds it passed 220 runs (2,521 stops of
 rx_clk, 233 pauses of ring_clk). Its worst flag time is 140.0 ns, and its
 worst restarts are 30 cycles in idle_entry and 32 in reset_rx, as above. Of
 its 242 clearing writes, 34 cleared the flag, 64 left it set because a loss
 fell inside the access, and 144 found the clear not armed.
+
+6.6 Release 2.0
+---------------
+
+Release 2.0 runs release 1.2's testbench unchanged, with the shorter
+restart of Nepheline-QTR specification, section 5. ``make campaign`` with
+20 seeds at 6.666 ns (design.json) and ``make campaign
+CAMPAIGN_DESIGN=design_g550.json`` at 7.272 ns gave the figures below on
+the RTL of run g600. The same campaign at 6.666 ns on the final netlist of
+run g600's database (``make campaign CAMPAIGN_NETLIST=FILE``) gave the
+figures of the RTL in every column. Flag times are in ns and restart
+figures in rx_clk cycles of the period named.
+
+===========  =====  ===========  ===========  =============  ===========  ===========  =============
+Scenario     Stops  Timed,       Flag worst,  Restart worst  Timed,       Flag worst,  Restart worst
+                    6.666 ns     6.666 ns     6.666 ns       7.272 ns     7.272 ns     7.272 ns
+===========  =====  ===========  ===========  =============  ===========  ===========  =============
+traffic      240    145          139.5        24             143          139.6        23
+ring_write   240    106          139.1        23             113          138.6        23
+sys_write    240    122          140.0        15             117          139.8        15
+report       240    163          139.7        23             174          139.0        24
+idle_entry   240    48           139.4        26             56           140.0        26
+idle_exit    240    132          139.7        22             131          139.2        24
+restart      359    156          139.5        22             145          139.8        24
+reset_rx     240    240          120.0        26             240          120.0        26
+reset_sys    240    0            139.4        .              0            138.7        .
+reset_ring   240    0            139.7        .              0            139.0        .
+===========  =====  ===========  ===========  =============  ===========  ===========  =============
+
+At 7.272 ns every run passed. At 6.666 ns, on the RTL and on the netlist,
+one run failed, reset_ring with seed 9. The testbench's own check that the
+outputs are 0 while por_n is low ran 0.5 ns after an rx_clk edge, in the
+same time step in which the testbench drove por_n low, and read
+dec_soft_valid before the reset had reached it. The run stays counted as
+failed. Every report and register value of that run arrived. The worst
+restart is 26 cycles against the limit of 32, and the worst flag time
+140.0 ns against 200 ns.
 
 7 Bad inputs
 ============

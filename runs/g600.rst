@@ -44,6 +44,7 @@ Figure (restart_after.txt)             Release 1.2     Release 2.0
 +test=campaign, seed 9                 33, fail        25
 sign-off's bench_restart_cycles        29              19
 campaign at 6.666 ns, worst restart    not run         26 (1,112 timed)
+the same on the release netlist        not run         26 (1,112 timed)
 campaign at 7.272 ns, worst restart    32              26 (1,119 timed)
 worst flag time, both campaigns        140.0 ns        140.0 ns
 =====================================  ==============  ==============
@@ -54,7 +55,10 @@ the testbench's check that the outputs are 0 while por_n is low ran in the
 same time step in which the testbench set por_n low, 0.5 ns after an
 rx_clk edge, and read dec_soft_valid before the reset reached it. The run
 stays counted as failed. Every report and register value arrived in every
-run. The campaign on the release netlist was not run.
+run. The campaign on the release database's final netlist
+(``make campaign CAMPAIGN_NETLIST=build/flow/results/ihp-sg13g2/qtr/release/6_final.v``)
+gave the same figures and failed the same run in the same way
+(campaign_netlist.txt).
 
 Sign-off's mutants with the locked testbench caught 26 of 30 (26 needed)
 and 18 of 20 in control logic (14 needed). Two survivors are new. A ring
@@ -95,9 +99,9 @@ and found 197,091 with the add enable taken out of the new slice.
 The tree builder left the rx arrivals 0.6 to 0.9 ns apart on every
 placement tried, mostly inside the combiner's gated branch, whose registers
 lie all over the die. Options of the builder did not change that on
-release 1.0's placement: 0.865 ns at a buffer distance of 100 um,
-0.875 ns with obstruction awareness or one sink-clustering level (the
-default 0.875 ns), 2.156 ns without insertion delay.
+release 1.0's placement. The default read 0.875 ns, a buffer distance of
+100 um 0.865 ns, obstruction awareness or one sink-clustering level
+0.875 ns, and no insertion delay 2.156 ns.
 
 The tree stage now removes every chain buffer above the latest sink and
 pads each early leaf ahead of its driver. Padding on the placement
