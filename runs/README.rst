@@ -37,6 +37,7 @@ x7_p1    (5)       route      not measured      not measured     0.609 ns       
 x7_p2    (5)       route      not measured      not measured     0.396 ns        0           not run       not measured
 base     (7)       route      not measured      not measured     not measured    0           946, not run  not measured
 release  (8)       ECO, GDS   see (8)           see (8)          0.419 ns        0           0, 0          see (8)
+g600     (9)       ECO, GDS   +0.015            +0.079           0.442 ns        0           0, 0          896,301, 58.3%
 =======  ========  =========  ================  ===============  ==============  ==========  ============  ======================
 
 (1) run6 is run5 with the dummy loads moved beside their drivers, the change
@@ -79,6 +80,14 @@ stalled at 946 markers after six passes and was stopped.
 eco``, in the working checkout at commit 4ba7fc1's flow scripts; its
 sign-off figures are in runs/g600.rst. rx skew is scripts/clock_report.tcl
 on the ECO's extraction of base.
+
+(9) g600 is ``make signoff`` in a clean checkout, started at 34a45cc and
+brought forward to 000d87f before its sign-off steps, release 2.0's run of
+record (runs/g600.rst, section 6). Its netlists equal release's, and its
+GDS differs only in date stamps. It was judged by ``signoff run
+signoff/qtr_g600.toml -D variant=release``, and the same database by
+``signoff/qtr.toml``. rx skew is scripts/clock_report.tcl on sign-off's
+extraction at slow.
 
 Setup is sign-off's at the slow corner in func and hold the worst corner's,
 with the number of failing endpoints; rx skew is scripts/clock_report.tcl on

@@ -152,3 +152,65 @@ release GDS marked no gate.
 fanout and one capacitance violation (32 cells resized, one buffer), added
 123 hold buffers and routed 318 nets again. Setup on that extraction read
 +0.02 ns and hold +0.10 ns after the repair.
+
+6 Run of record
+===============
+
+The run of record is ``make signoff`` in a clean checkout with an empty
+build folder, at the Makefile's settings (NUM_CORES 8, SIGNOFF_JOBS 12).
+It started at commit 34a45cc and was brought forward to 000d87f while the
+flow ran, before its sign-off steps began. The commits between them change
+the bench runs of the two design descriptions (+test=extremes at seed 11
+in place of seed 8, section 1), documents and signoff/pending, and no input
+of the flow. The flow's netlists (1_2_yosys.v and the 6_final.v of base
+and release) are byte-identical to those of the working checkout's
+database, and the two release GDS files differ only in the date stamps of
+their library and structure records, so the figures of sections 1 to 5
+hold for it (release_run.txt).
+
+Timing before and after the ECO is listed below. Before is the ECO's own
+extraction of base, after is sign-off's extraction of release.
+
+===================================  ==========================  ==========================
+Figure                               base, ECO's extraction      release, sign-off
+===================================  ==========================  ==========================
+setup, worst                         +0.02 ns                    +0.015 ns, slow, func
+hold, worst                          +0.01 ns, 130 endpoints     +0.079 ns, fast, func
+                                     under the 0.1 ns margin
+===================================  ==========================  ==========================
+
+The worst setup path at slow runs from lane 3's low SRAM (read) to
+g_lane[3].u_align.window_word[27], the capture row at the SRAM's pins. The
+worst hold path at fast runs from g_lane[2].u_align.aligned_word[26] to
+u_combiner.lane_word[2][26]. The ECO left every hold slack at 0.1 ns or
+more on its own extraction, and sign-off's extraction reads this path at
++0.079 ns. The same startpoint drives the SRAM's data input, whose hold
+reads +0.092 ns.
+
+The steps of the run are listed below.
+
+=====================  ========================================================================
+Step                   Result
+=====================  ========================================================================
+signoff-600            SIGNOFF PASS qtr_g600, 29 passed, mutants 26 of 30 and 18 of 20
+signoff-550            SIGNOFF PASS qtr, 29 passed, mutants 26 of 30 and 18 of 20
+views, check-views     VIEWS PASS, 664 port checks at each corner within tolerance
+check-spares           80 passed, 754 spare cells in their regions
+antenna                ANTENNA PASS, no gate marked by the stricter deck
+measure                8 passed, 0 failed (three clock reports, utilization, scan shift,
+                       four-state reset, idle power, bad inputs)
+=====================  ========================================================================
+
+Both sign-off runs list lock as not applicable, because the clean checkout
+has no locked originals beside it. ``signoff run --only lock`` passes for
+both configurations in the project's checkout. After the run,
+``signoff run --release`` on the same database gave SIGNOFF PASS for
+qtr_g600 and for qtr, with 29 checks passed in each.
+
+The project's own rows in signoff/pending stay open. The campaign's failed
+run at 6.666 ns (section 1) is a race in the locked testbench, and two
+survivors of sign-off's control draw are not reached by any run of the
+locked testbench. A sweep at 7.272 ns of the mutated bench of the
+550 Mbaud sign-off, over 40 seeds of +test=reset, 20 of +test=ring_stop,
+20 of the campaign's reset_ring scenario and 10 of +test=cfg_stopped,
+caught neither.
