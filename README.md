@@ -140,7 +140,8 @@ lock,design,bench`), the mutants of the loss flag logic, the model's tests,
 the four-state reset simulation, the flow through placement, the floorplan
 check and `signoff run --early` on the placed database, and ends with a line
 `N passed, N failed`. A dry run in a clean clone with an empty HOME at commit
-37041c5 gave 10 passed, 0 failed in about 38 minutes. Other targets:
+000d87f (the same CI inputs as later commits, which change only documents and
+run records) gave 10 passed, 0 failed in about 41 minutes. Other targets:
 
 | Target | Builds |
 | --- | --- |
