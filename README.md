@@ -24,12 +24,11 @@ placed by the flow. The ID stays 0x51540102, and the part number tells the
 grades apart (doc/integration.rst, section 1).
 
 Release 2.0 is signed off at both grades on one database (run g600,
-runs/g600.rst, section 6). `make signoff` in a clean checkout with an empty
-build folder (NUM_CORES 8, SIGNOFF_JOBS 12) exited 0 with all seven steps
-passed. It started at commit 34a45cc and was brought forward to 000d87f
-before its sign-off steps. The commits between them change the bench runs
-of the design descriptions, documents and signoff/pending, and no input of
-the flow.
+runs/g600.rst, section 6). `make signoff` in a clean checkout of commit
+d33be4e with an empty build folder (NUM_CORES 8, SIGNOFF_JOBS 12) exited 0
+with all seven steps passed. An earlier clean-checkout run, started at
+34a45cc and brought forward to 000d87f before its sign-off steps, built the
+same 6_final.odb byte for byte and gave the same verdicts and figures.
 
 - `signoff run signoff/qtr_g600.toml -D variant=release`: **SIGNOFF PASS**,
   29 passed, setup +0.015 ns at slow, hold +0.079 ns at fast.
@@ -58,7 +57,7 @@ commit with an empty build folder, as listed below.
 | 1.0 | 3029f11 | `make signoff` | the flow and its two-pass ECO, variant eco |
 | 1.1 | 6344e51 | `make signoff` | release 1.0, then ECO 1.1 (diodes, buffers, spares), variant r11 |
 | 1.2 | 2bd0c89 | `make signoff` | releases 1.0 and 1.1, then the metal-only ECO 1.2, variant r12 |
-| 2.0 | 000d87f | `make signoff` | the flow at 6.666 ns, its hold and electrical ECO (variant release), and sign-off of both grades |
+| 2.0 | d33be4e | `make signoff` | the flow at 6.666 ns, its hold and electrical ECO (variant release), and sign-off of both grades |
 
 Their records stay in runs/ (release.rst, r11.rst, r12.rst).
 
