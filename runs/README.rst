@@ -84,10 +84,10 @@ on the ECO's extraction of base.
 (9) g600 is ``make signoff`` in a clean checkout of d33be4e, release
 2.0's run of record (runs/g600.rst, section 6). An earlier clean checkout,
 started at 34a45cc and brought forward to 000d87f before its sign-off
-steps, built the same 6_final.odb byte for byte. Its netlists equal release's, and its
-GDS differs only in date stamps. It was judged by ``signoff run
-signoff/qtr_g600.toml -D variant=release``, and the same database by
-``signoff/qtr.toml``. rx skew is scripts/clock_report.tcl on sign-off's
+steps, built the same 6_final.odb byte for byte. The netlists of both
+runs equal those of release (8), and their GDS differs from release's only
+in date stamps. Each was judged by ``signoff run signoff/qtr_g600.toml -D
+variant=release``, and the same database by ``signoff/qtr.toml``. rx skew is scripts/clock_report.tcl on sign-off's
 extraction at slow.
 
 Setup is sign-off's at the slow corner in func and hold the worst corner's,

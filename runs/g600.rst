@@ -161,8 +161,9 @@ d33be4e with an empty build folder, at the Makefile's settings (NUM_CORES
 8, SIGNOFF_JOBS 12). It exited 0 with all seven steps passed, and
 ``signoff run --release`` on its database gave SIGNOFF PASS for qtr_g600
 and qtr. Its 6_final.odb is byte-identical to that of a first clean
-checkout, whose steps are detailed below. That run started at commit 34a45cc and was brought forward to 000d87f while the
-flow ran, before its sign-off steps began. The commits between them change
+checkout, whose steps are detailed below. That run started at commit
+34a45cc and was brought forward to 000d87f while the flow ran, before its
+sign-off steps began. The commits between them change
 the bench runs of the two design descriptions (+test=extremes at seed 11
 in place of seed 8, section 1), documents and signoff/pending, and no input
 of the flow. The flow's netlists (1_2_yosys.v and the 6_final.v of base
