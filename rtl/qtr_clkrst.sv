@@ -95,7 +95,11 @@ module qtr_clkrst #(
   assign monitor_change = monitor_sync ^ monitor_seen;
   assign lost_set       = ~monitor_change & (quiet_count == 2'd3) & ~sys_rx_lost;
 
-  // Lost after four quiet cycles, found again after two changes
+  // Lost after four quiet cycles, found again after two changes. A flag that
+  // has seen one change since it rose, with its restart already taken, falls
+  // on the third quiet cycle. A stop that begins before the flag is cleared
+  // then sets it anew on the fourth, with a restart and a count of its own,
+  // because the clear of the restart taken may have begun before the stop.
   always_ff @(posedge sys_clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
       monitor_seen   <= 1'b0;
@@ -120,6 +124,10 @@ module qtr_clkrst #(
         end
       end else begin
         quiet_count <= quiet_count + 2'd1;
+        if (quiet_count == 2'd2 && change_seen && !sys_restart_busy) begin
+          change_seen <= 1'b0;
+          sys_rx_lost <= 1'b0;
+        end
       end
     end
   end

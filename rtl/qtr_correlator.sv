@@ -51,13 +51,22 @@ module qtr_correlator #(
   // -------------------------------------------------------------------------
   // run_count holds the run length up to the previous edge, so the edge now
   // correlates when its soft valid extends a run of at least L + WINDOW_RUN.
-  // The clear ends a run through soft_valid, one edge after the clear edge.
+  // The clear ends a run through soft_valid, one edge after the clear edge,
+  // and a transfer loads dec_latency on the clear edge. run_latency is taken
+  // only between runs, so that the run's last edge is judged with its own L.
   logic [7:0] run_count;
+  logic [7:0] run_latency;
   logic [8:0] run_threshold;
   logic       correlating_next;
 
-  assign run_threshold    = {1'b0, dec_latency} + WINDOW_RUN;
+  assign run_threshold    = {1'b0, run_latency} + WINDOW_RUN;
   assign correlating_next = soft_valid & ({1'b0, run_count} >= run_threshold);
+
+  always_ff @(posedge clk) begin
+    if (!soft_valid) begin
+      run_latency <= dec_latency;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

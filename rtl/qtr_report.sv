@@ -143,12 +143,9 @@ module qtr_report (
   logic [5:0]  read_pointer;
   logic [5:0]  read_next;
   logic [1:0]  beat;
-  logic [2:0]  fetch_step;
-  logic        available;
   logic        taken;
   logic [31:0] read_capture;
 
-  assign available = read_gray != write_gray_sync;
   assign taken     = pnt_report_valid & pnt_report_ready;
   assign read_next = read_pointer + 6'd1;
 
@@ -157,49 +154,121 @@ module qtr_report (
     read_capture <= b_rdata;
   end
 
-  // A beat is fetched only into an empty output register, four cycles per beat
+  // Fetch, one SRAM word a cycle, low word of a beat first
+  logic [5:0] fetch_pointer;
+  logic [5:0] fetch_next;
+  logic [2:0] fetch_word;
+  logic       fetch_high;
+  logic       available;
+  logic [1:0] beats_owned;
+  logic       fetch_start;
+  logic [2:0] word_valid;
+  logic [2:0] word_high;
+  logic [2:0] word_first;
+
+  // Three beats may be fetched or held at once, which covers the loop from a
+  // fetch to the take that frees its place, so the port offers a beat every
+  // second cycle while pnt_report_ready is held high
+  assign fetch_next  = fetch_pointer + 6'd1;
+  assign available   = (fetch_pointer ^ (fetch_pointer >> 1)) != write_gray_sync;
+  assign fetch_start = available & ~fetch_high & ((beats_owned != 2'd3) | taken);
+
   always_ff @(posedge sys_clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
+      fetch_pointer <= 6'd0;
+      fetch_word    <= 3'd0;
+      fetch_high    <= 1'b0;
+      beats_owned   <= 2'd0;
+      b_enable      <= 1'b0;
+      b_addr        <= 8'h00;
+      word_valid    <= 3'b000;
+      word_high     <= 3'b000;
+      word_first    <= 3'b000;
+    end else begin
+      b_enable      <= fetch_start | fetch_high;
+      fetch_high    <= fetch_start;
+      word_valid    <= {word_valid[1:0], fetch_start | fetch_high};
+      word_high     <= {word_high[1:0], fetch_high};
+      word_first    <= {word_first[1:0], fetch_word[2:1] == 2'd0};
+      beats_owned   <= beats_owned + 2'(fetch_start) - 2'(taken);
+      if (fetch_start || fetch_high) begin
+        b_addr     <= {fetch_pointer[4:0], fetch_word};
+        fetch_word <= fetch_word + 3'd1;
+      end
+      if (fetch_high && fetch_word == 3'd7) begin
+        fetch_pointer <= fetch_next;
+      end
+    end
+  end
+
+  // Beat assembly and the beats that wait for the port
+  logic [31:0] low_word;
+  logic        low_first;
+  logic        beat_ready;
+  logic [63:0] beat_data;
+  logic        beat_first;
+  logic [63:0] queue_data [2];
+  logic        queue_first [2];
+  logic [1:0]  queue_count;
+  logic        port_free;
+
+  assign beat_ready = word_valid[2] & word_high[2];
+  assign beat_data  = {read_capture, low_word};
+  assign beat_first = low_first;
+  assign port_free  = ~pnt_report_valid | taken;
+
+  always_ff @(posedge sys_clk) begin
+    if (word_valid[2] && !word_high[2]) begin
+      low_word  <= read_capture;
+      low_first <= word_first[2];
+    end
+  end
+
+  always_ff @(posedge sys_clk) begin
+    if (port_free && queue_count != 2'd0) begin
+      queue_data[0]  <= (queue_count == 2'd2) ? queue_data[1] : beat_data;
+      queue_first[0] <= (queue_count == 2'd2) ? queue_first[1] : beat_first;
+      queue_data[1]  <= beat_data;
+      queue_first[1] <= beat_first;
+    end else if (!port_free && beat_ready) begin
+      if (queue_count == 2'd0) begin
+        queue_data[0]  <= beat_data;
+        queue_first[0] <= beat_first;
+      end else begin
+        queue_data[1]  <= beat_data;
+        queue_first[1] <= beat_first;
+      end
+    end
+  end
+
+  always_ff @(posedge sys_clk or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
+      queue_count      <= 2'd0;
       read_pointer     <= 6'd0;
       read_gray        <= 6'd0;
       beat             <= 2'd0;
-      fetch_step       <= 3'd0;
-      b_enable         <= 1'b0;
-      b_addr           <= 8'h00;
       pnt_report_valid <= 1'b0;
       pnt_report_first <= 1'b0;
       pnt_report_data  <= 64'd0;
     end else begin
-      case (fetch_step)
-        3'd0: begin
-          if (available && !pnt_report_valid) begin
-            fetch_step <= 3'd1;
-            b_enable   <= 1'b1;
-            b_addr     <= {read_pointer[4:0], beat, 1'b0};
+      if (port_free) begin
+        if (queue_count != 2'd0) begin
+          pnt_report_valid <= 1'b1;
+          pnt_report_data  <= queue_data[0];
+          pnt_report_first <= queue_first[0];
+          queue_count      <= queue_count - 2'd1 + 2'(beat_ready);
+        end else begin
+          pnt_report_valid <= beat_ready;
+          if (beat_ready) begin
+            pnt_report_data  <= beat_data;
+            pnt_report_first <= beat_first;
           end
         end
-        3'd1: begin
-          fetch_step <= 3'd2;
-          b_addr     <= {read_pointer[4:0], beat, 1'b1};
-        end
-        3'd2: begin
-          fetch_step <= 3'd3;
-          b_enable   <= 1'b0;
-        end
-        3'd3: begin
-          fetch_step            <= 3'd4;
-          pnt_report_data[31:0] <= read_capture;
-        end
-        default: begin
-          fetch_step             <= 3'd0;
-          pnt_report_data[63:32] <= read_capture;
-          pnt_report_valid       <= 1'b1;
-          pnt_report_first       <= beat == 2'd0;
-        end
-      endcase
+      end else if (beat_ready) begin
+        queue_count <= queue_count + 2'd1;
+      end
       if (taken) begin
-        pnt_report_valid <= 1'b0;
-        beat             <= beat + 2'd1;
+        beat <= beat + 2'd1;
         if (beat == 2'd3) begin
           read_pointer <= read_next;
           read_gray    <= read_next ^ (read_next >> 1);

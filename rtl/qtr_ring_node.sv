@@ -60,6 +60,7 @@ module qtr_ring_node #(
   logic        frame_start;
   logic        for_node;
   logic        forward_now;
+  logic        responding;
   logic        take;
   logic [2:0]  byte_count;
   logic        length_ok;
@@ -68,9 +69,12 @@ module qtr_ring_node #(
   logic        ack_event;
   logic        send_start;
 
+  // A frame that starts while a response byte is on ring_out is dropped whole,
+  // so that no forwarded byte can follow the response without an idle cycle
+  assign responding  = ring_out_frame & ~forwarding;
   assign frame_start = in_frame & ~in_frame_last;
   assign for_node    = ~in_data[7] & (in_data[5:0] == NODE);
-  assign forward_now = in_frame & (frame_start ? ~for_node : forwarding);
+  assign forward_now = in_frame & (frame_start ? ~for_node & ~responding : forwarding);
   assign take        = frame_start & for_node & (state == LISTEN);
   assign length_ok   = byte_count == (ring_req_write ? 3'd6 : 3'd2);
 
