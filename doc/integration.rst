@@ -250,7 +250,9 @@ grade.
 6 Reset release
 ===============
 
-por_n is asserted asynchronously, and every output is 0 while it is low.
+por_n is asserted asynchronously. While it is low, the control outputs
+(dec_soft_valid, pnt_report_valid, pnt_report_first, pnt_rx_lost and
+ring_out_frame) are 0.
 Each domain releases the reset on its own clock, as listed below. A domain
 whose clock is stopped when por_n rises stays in reset until the clock
 runs, and no port of a domain accepts a transfer while that domain is in

@@ -30,7 +30,7 @@ The ports are listed below by interface. Directions are seen from ``qtr``.
 ==========================  =====  =====  ========  =========================================
 Port                        Dir    Width  Clock     Function
 ==========================  =====  =====  ========  =========================================
-rx_clk                      in     1      .         sample clock, 137.5 MHz, may stop
+rx_clk                      in     1      .         sample clock, 150 or 137.5 MHz, may stop
 sys_clk                     in     1      .         terminal reference, 50 MHz, always running
 ring_clk                    in     1      .         register ring clock, 25 MHz, may stop
 por_n                       in     1      async     power-on reset, active low
@@ -137,8 +137,9 @@ unbroken run. Outside a valid run dec_soft_data is not defined.
 4.5 Throughput
 --------------
 
-Four soft values leave the block on every rx_clk cycle of a valid run:
-550 Msymbol/s at 137.5 MHz.
+Four soft values leave the block on every rx_clk cycle of a valid run. This
+gives 600 Msymbol/s at 150 MHz in the 600 Mbaud grade and 550 Msymbol/s at
+137.5 MHz in the 550 Mbaud grade.
 
 5 Correlation, integration and reports
 ======================================
@@ -162,6 +163,11 @@ makes sure that the whole lag window of the returned word lies in the
 current valid run. The rotation counter r is 0 at the first correlating
 edge of a run and counts every correlating edge after it, whether or not
 decisions are valid.
+
+The clear's edge is the last edge at which the decoder samples
+dec_soft_valid at 1. It belongs to the run that the clear ends and counts
+for R(e) and the rotation with that run's DEC_LATENCY and INTERVAL, and its
+decision is ignored.
 
 5.3 Lags and accumulators
 -------------------------
@@ -267,6 +273,13 @@ the others. A controller that sees pnt_report_first while it holds part of
 a report discards that part, so it finds the next report after por_n or a
 reset of its own.
 
+While pnt_report_ready is held at 1, the port offers a beat on every second
+sys_clk cycle, so the reports that wait leave at one every eight cycles
+(160 ns). While rx_clk runs and no earlier report waits, a report's first
+beat is offered within 2 us of its interval's last edge, or of the last
+edge of the run that interrupts it. A report's place in the buffer is free
+again three rx_clk cycles after its last beat is taken.
+
 6 Clear, clock stop, restart and idle
 =====================================
 
@@ -283,10 +296,18 @@ transfer (7.3) and idle entry (6.4).
 -----------------
 
 pnt_rx_lost is set from sys_clk within 200 ns of the last rx_clk edge
-(160 ns worst case) and cleared within about 120 ns of rx_clk's return.
-A stop shorter than about 50 ns may go unnoticed, and then causes no
-restart. Because every word is sampled on an rx_clk edge, the soft values
-stay correct across such a stop.
+(160 ns worst case). It is cleared within 140 ns of rx_clk's return, or of
+its own rise when that comes later. A stop of less than 100 ns between
+rising edges of rx_clk may go unnoticed, and then causes no restart. Every
+longer stop is flagged. Because every word is sampled on an rx_clk edge,
+the soft values stay correct across an unnoticed stop.
+
+rx_clk can stop again before the flag is cleared. If the monitor saw rx_clk
+run in between, which it does within four edges, and the restart of the
+earlier stop has been taken, pnt_rx_lost falls for one sys_clk cycle and
+rises again. The new stop then requests a restart of its own and counts
+once more in LOST_COUNT. Otherwise the flag stays set, and the clear that
+follows the return serves both stops.
 
 6.3 Restart
 -----------
@@ -296,7 +317,9 @@ RX_CTRL.RESTART. A request that is made while an earlier one is still
 outstanding is served by it, so two causes during one stop give one
 restart. The rx domain takes the request on its first edges after rx_clk
 returns, clears the sample path, and gives valid soft words again within
-32 rx_clk cycles of the return. Register writes are never lost and no
+32 rx_clk cycles of the return. The cycles are counted from 1 at the first
+rx_clk edge after the return to the edge at which the decoder first samples
+dec_soft_valid at 1. Register writes are never lost and no
 report is lost (the interval that the restart cuts is reported as
 interrupted).
 
@@ -318,8 +341,9 @@ and releases the clear.
 
 A frame is a run of consecutive ring_clk cycles with ring_in_frame (or
 ring_out_frame) high, one byte per cycle. Each transaction starts with at
-least two idle cycles, one request frame and one response frame, and
-ring_clk runs until the last byte of the response. Byte 0 of every frame is
+least two idle cycles, one request frame and one response frame. ring_clk
+may stop right after the edge at which the response's last byte is
+sampled, and ring_out_frame is 0 from that edge on. Byte 0 of every frame is
 {TYPE[1:0], NODE[5:0]}:
 
 =====  ===============  =====================================================
@@ -367,7 +391,10 @@ Addr     Name            Access  Reset        Fields
 0x0D     RESTART_COUNT   R       0x00000000   [15:0] restarts sent to the rx domain, saturating
 =======  ==============  ======  ===========  =========================================
 
-Bits that a register does not use read as 0 and are ignored on write.
+Bits that a register does not use read as 0 and are ignored on write. A
+read returns the registers as they stood at one sys_clk edge between the
+request's last byte and the response's first byte, and a write takes effect
+at one such edge.
 CFG_BUSY is 1 while a configuration transfer is outstanding or waiting.
 RESTART_BUSY is 1 while a restart request is outstanding. Of STATUS only
 LOST_SEEN can be written (section 7.5), and STATUS reads 0 in bit 3 after
@@ -387,7 +414,9 @@ transfer is outstanding at a time. A write made while one is outstanding
 starts another after it, so the rx domain always ends with the last values
 written, also when rx_clk is stopped during the writes. The rx domain
 applies a transfer as one clear with all new values at once (or as idle
-entry when ENABLE is 0).
+entry when ENABLE is 0). While rx_clk runs, the rx domain applies a
+transfer within 150 ns after the first byte of the last write's done
+response, and CFG_BUSY reads 0 in any later transaction.
 
 7.4 Requests that meet
 ----------------------
@@ -419,6 +448,12 @@ clearing write repeated after a lost response   clears nothing, a loss in betwee
 clearing write while rx_clk is stopped          LOST_SEEN stays 1, since pnt_rx_lost is 1
 ==============================================  ======================================================
 
+The node registers ring_in, so these windows have edges that are not
+observable at the pins. For a frame whose first byte arrives within two
+ring_clk cycles of the first or the last byte of a response, either
+neighbouring outcome is allowed. Every frame on ring_out is whole and
+follows the one before it after at least one idle cycle.
+
 7.5 Loss flag
 -------------
 
@@ -438,7 +473,8 @@ harmless.
 
 A write to STATUS is answered with a done response. It starts no
 configuration transfer, requests no restart, clears no sample path and
-changes no other register, and bits other than bit 3 are ignored.
+changes no other register, and bits other than bit 3 are ignored. A write
+with bit 3 at 0 changes neither LOST_SEEN nor its arm.
 
 LOST_SEEN and its arm are reset to 0 by the sys domain's reset, that is by
 por_n through the sys reset synchronizer. They are sys registers on scan

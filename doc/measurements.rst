@@ -143,7 +143,8 @@ The figures are defined as follows.
   the rise of pnt_rx_lost. A stop that spans the release of por_n is timed
   from the release, because the monitor starts again there. A stop that
   begins while pnt_rx_lost is still set from the stop before counts as
-  flagged, with no time.
+  flagged. If the flag falls and rises again for it, the rise is timed as
+  for any other stop, and otherwise the stop has no time.
 * The restart cycles are the rx_clk edges from the first edge after the
   return to the first edge of the run of valid soft words, as the decoder
   samples dec_soft_valid, that lasts to the 48th edge after the return.
@@ -153,8 +154,9 @@ is to run, which means that the last value written to RX_CTRL.ENABLE is 1
 at the return and 48 edges later, no configuration write is answered after
 the return, and por_n does not fall in that window. A stop that another
 stop follows within 48 edges is not timed either, and the later one is. The
-interface lets a stop shorter than about 50 ns go unnoticed, and the
-testbench requires a flag for every stop of 100 ns or more. A stop that is
+interface lets a stop of less than 100 ns between rising edges of rx_clk go
+unnoticed, and the testbench requires a flag for every stop of 100 ns or
+more. A stop that is
 not flagged must not clear the sample path.
 
 No register write may be lost: each run reads back every configuration

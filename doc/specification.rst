@@ -228,8 +228,8 @@ given in Nepheline-QTR interface, sections 3.2 and 6.1.
 =========  ===================  ===================================================  ===============================================
 Domain     Reset                Resets                                               Leaves untouched
 =========  ===================  ===================================================  ===============================================
-all        por_n                every control register of every domain, every        nothing
-                                output to 0
+all        por_n                every control register of every domain, and the      nothing
+                                control outputs, to 0
 rx         clear (synchronous,  soft valid, deskew history valid, alignment          configuration shadow, integrator and result
            two cycles or more)  pointers, correlator valid bits and rotation         engine, report buffer and its pointers, the sys
                                                                                      and ring domains
@@ -302,7 +302,12 @@ most 1,342,156,800, which fits a 32-bit signed entry. Two sets of 8K
 entries take at most 160 of the 256 words.
 
 The report SRAM holds 32 reports of 8 words. When it is full the newest
-report is dropped and counted in the next report stored.
+report is dropped and counted in the next report stored. The sys side reads
+one word a cycle and keeps up to three beats fetched or waiting for the
+port, which covers the five cycles from a fetch to the take that frees its
+place. A beat is therefore offered on every second cycle while the pointing
+controller takes every beat, which drains a report in 160 ns, faster than
+the rx domain can make them.
 
 5 Clock stop, restart and idle
 ==============================
@@ -315,7 +320,11 @@ counter, which divides rx_clk by 8 and is reset only by por_n. The bit
 reaches the monitor through a two-stage synchronizer and changes every four
 rx_clk cycles while rx_clk runs. When the monitor sees no change for 4
 sys_clk cycles (80 ns), pnt_rx_lost is set on that edge. It is cleared once
-two changes have been seen again.
+two changes have been seen again. A flag that has seen one change, with the
+restart of its stop acknowledged, falls on the third quiet cycle and is set
+again on the fourth. The restart taken on the return may have begun its
+clear before the new stop, so the new stop needs a restart and a count of
+its own.
 
 The worst case from the last rx_clk edge to the flag is reached when that
 edge changes the bit. The change is captured within two sys_clk periods,
@@ -380,8 +389,9 @@ ENABLE at 0 when software writes ENABLE last. The register file loads the
 next holding copy, with ENABLE set, on the sys_clk edge that sees the
 acknowledge, and the rx domain wakes when that copy arrives.
 
-The cycles from the first rx_clk edge after the return to the first valid
-soft word are counted below for a stop in traffic. The clock phases are the
+The restart cycles are counted from 1 at the first rx_clk edge after the
+return to the edge at which the decoder first samples dec_soft_valid at 1.
+They are counted below for a stop in traffic. The clock phases are the
 worst, and each synchronizer takes two edges of its clock. In the late case
 the request is toggled at most 80 ns after the return, and the first
 rx_clk edge after it is the fourteenth at 6.666 ns (the thirteenth at
@@ -532,7 +542,6 @@ Gate                            Clock     Sinks
 lane, four                      rx_clk    alignment buffer, its SRAM pair and correlator slice
 combiner                        rx_clk    combiner and the soft output register
 integrator                      rx_clk    integrator, accumulator SRAM and report writer
-register bank                   sys_clk   register bank, enabled by the write strobe
 ==============================  ========  =====================================================
 
 In idle only the clock monitor counter, the restart and idle logic and the
@@ -567,18 +576,15 @@ placement estimate read half the extracted spread.
 7 Power grid
 ============
 
-The grid uses Metal1 followpin rails, vertical TopMetal1 straps (2.2 um
-wide, 75.6 um pitch) and horizontal Metal5 straps over every SRAM.
-TopMetal1 carries the block's supply pins. Every SRAM lies horizontally, so
-its Metal5 straps, a VDD and VSS pair every 20 um, cross the vertical Metal4
-supply bars (VDD!, VDDARRAY! and VSS!) of all ten macros. Signals are routed
-on Metal1 to Metal5.
-
-The plan also had horizontal Metal5 straps over the standard-cell rows.
-With them pdngen could not stack the rails' vias to TopMetal1 (PDN-0179),
-so over the rows the rails join TopMetal1 directly through via stacks. The
-static drop of the routed block stays within its limit with this grid
-(run records in runs/).
+The grid uses Metal1 followpin rails, horizontal Metal5 core straps,
+vertical TopMetal1 straps and horizontal Metal5 straps over every SRAM.
+TopMetal1 carries the block's supply pins, in straps 2.2 um wide at a
+75.6 um pitch. The Metal5 core straps are 2.0 um wide at a 75.6 um pitch,
+with each VDD strap midway between two VSS straps, and are joined to
+TopMetal1. The rails join TopMetal1 directly through via stacks. Every SRAM
+lies horizontally, so its Metal5 straps, a VDD and VSS pair every 20 um,
+cross the vertical Metal4 supply bars (VDD!, VDDARRAY! and VSS!) of all ten
+macros. Signals are routed on Metal1 to Metal5.
 
 Static IR drop is at most 2.5% on each rail at the workload's power. The
 figure is measured by the sign-off IR check on the routed block with the
