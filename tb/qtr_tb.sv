@@ -1882,16 +1882,11 @@ module qtr_tb;
   // Test: extreme settings, every register and error responses
   // -------------------------------------------------------------------------
   task automatic check_skews(int skew2, int skew3);
-    int seen;
-    seen = 0;
-    foreach (model.expected[i])
-      if (!model.expected[i].loose && !model.expected[i].words[0][16]) begin
-        seen++;
-        if ($signed(model.expected[i].words[5][11:8]) != skew2 || $signed(model.expected[i].words[5][15:12]) != skew3)
-          fail($sformatf("stimulus does not put the peaks at lags %0d and %0d: word 5 %08h", skew2, skew3,
-                         model.expected[i].words[5]));
-      end
-    if (seen == 0)
+    foreach (model.skew_words[i])
+      if ($signed(model.skew_words[i][11:8]) != skew2 || $signed(model.skew_words[i][15:12]) != skew3)
+        fail($sformatf("stimulus does not put the peaks at lags %0d and %0d: word 5 %08h", skew2, skew3,
+                       model.skew_words[i]));
+    if (model.skew_words.size() == 0)
       fail("no complete report to check the extreme lags with");
   endtask
 
@@ -1913,6 +1908,7 @@ module qtr_tb;
     // peaks at the extreme lags, DEC_LATENCY 224, a longer interval
     set_stream(22, 20, 14, 12, 3, 6, 0, 2, 3);
     configure(224, 3, 4, deskew_for(8, 0, 0, -LAG_LOW, (K + 1) / 2 - 1), weights_of(70, 10, 60, -10, 8, 0, 8, 0));
+    model.skew_words.delete();
     run_edges(224 + 5 * 3 * SEGMENT);
     check_skews(-LAG_LOW, (K + 1) / 2 - 1);
     drain_reports(10000.0);

@@ -171,6 +171,9 @@ package qtr_tb_model_pkg;
     string   last_error;
     bit      verbose;
 
+    // word 5 of every complete report made
+    logic [31:0] skew_words[$];
+
     function new();
       errors = 0;
       reset_all(0);
@@ -305,6 +308,8 @@ package qtr_tb_model_pkg;
       r.created_ps = now_ps;
       expected.push_back(r);
       reports_made++;
+      if (!words[0][16])
+        skew_words.push_back(words[5]);
     endfunction
 
     function void push_wildcard(longint now_ps);
