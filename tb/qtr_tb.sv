@@ -222,6 +222,10 @@ module qtr_tb;
     forever begin
       @(posedge rx_clk or posedge sys_clk or posedge ring_clk or negedge por_n);
       #0.5;
+
+      // por_n may fall in this very time step, before the reset has reached the outputs
+      if (!por_n)
+        #0.1;
       if (!por_n && $realtime > 2.0)
         check_outputs_zero("clock edge");
     end
@@ -356,6 +360,8 @@ module qtr_tb;
         fork
           stop_check(last_rise, $realtime, return_edge);
         join_none
+        if ($realtime - last_rise - rx_period >= MUST_DETECT_NS)
+          model.stop_return(return_edge, RESTART_LIMIT);
       end
       rx_previous_rise = $realtime;
       model.step(rx_edge, adc_drive, soft_valid_seen, soft_seen, dec_decision_valid, dec_decision, ps_now());
@@ -675,6 +681,7 @@ module qtr_tb;
   real          worst_early_ns;
   logic [31:0]  file_reports[$][8];
   int           file_report_next;
+  logic [7:0][31:0] report_log[$];
 
   function automatic bit same_report(logic [7:0][31:0] got, logic [7:0][31:0] want, int dropped);
     want[0][15:0] = got[0][15:0];
@@ -702,6 +709,9 @@ module qtr_tb;
     int want_seq;
     dropped = int'(w[1][31:16]);
     reports_received++;
+    report_log.push_back(w);
+    if (report_log.size() > 64)
+      void'(report_log.pop_front());
     if (model.verbose)
       $display("bench %0.1f ns: report %s", $realtime, report_text(w));
 
@@ -739,6 +749,19 @@ module qtr_tb;
     arrived.push_back(w);
     arrived_time.push_back($realtime);
     match_reports();
+  endfunction
+
+  // report number n of the run, counted from 0, if it is still in the log
+  function automatic logic [7:0][31:0] logged_report(longint n);
+    logic [7:0][31:0] w;
+    longint           first;
+    int               index;
+    w     = '0;
+    first = reports_received - longint'(report_log.size());
+    index = int'(n - first);
+    if (n >= first && n < reports_received)
+      w = report_log[index];
+    return w;
   endfunction
 
   // A report may reach the pins before the model closes its run, because the model ends a run only when
@@ -929,9 +952,12 @@ module qtr_tb;
   int         ring_idle_extra;
   bit         ring_busy;
   longint     ring_transactions;
+  longint     response_last_edge;
+  int         response_last_length;
 
   initial begin : ring_process
     ring_edge           = 0;
+    response_last_edge  = -1;
     ring_in_frame       = 0;
     ring_in_data        = 0;
     ring_out_frame_seen = 0;
@@ -947,6 +973,9 @@ module qtr_tb;
       #1.0;
       ring_out_frame_seen = ring_out_frame;
       ring_out_data_seen  = ring_out_data;
+      if (ring_edge == response_last_edge && ring_out_frame_seen && ring_ring_epoch == por_epoch && por_n)
+        fail($sformatf("response frame continues on ring_out after its %0d bytes; every frame on ring_out is whole and followed by an idle cycle",
+                       response_last_length));
       ring_ring_epoch     = por_epoch;
       if (ring_tx.size() > 0) begin
         ring_byte_t b;
@@ -1052,6 +1081,12 @@ module qtr_tb;
     wait (ring_rx.size() >= length || ring_edge > start_edge + length + 1);
     if (ring_rx.size() < length)
       fail($sformatf("read response of %0d bytes", ring_rx.size()));
+
+    // the frame ends with its last byte, ahead of an idle cycle
+    if (ring_rx.size() == length && ring_rx[length-1].at_edge == ring_edge) begin
+      response_last_edge   = ring_edge;
+      response_last_length = length;
+    end
     for (int i = 1; i < length && i < ring_rx.size(); i++) begin
       if (ring_rx[i].start || ring_rx[i].at_edge != start_edge + i)
         fail("read response is not one frame of consecutive bytes");
@@ -1521,6 +1556,100 @@ module qtr_tb;
   // -------------------------------------------------------------------------
   // Test: ring_clk stopped at random phases between transactions
   // -------------------------------------------------------------------------
+  function automatic string bytes_text(ring_seen_t frame[$]);
+    string text;
+    text = "";
+    foreach (frame[i])
+      if (i == 0)
+        text = $sformatf("%02h", frame[i].data);
+      else
+        text = {text, $sformatf(" %02h", frame[i].data)};
+    return text;
+  endfunction
+
+  // A read of ID whose response meets a frame for another node, sampled from offset cycles after the
+  // response's first byte. Up to two cycles after the response's last byte either outcome is allowed.
+  task automatic ring_response_meets_frame(int offset);
+    logic [7:0] request[$];
+    logic [7:0] other[$];
+    logic [7:0] response[$];
+    longint     first_edge;
+    longint     last_edge;
+    longint     start_edge;
+    longint     other_edge;
+    bit         lost_allowed;
+    bit         forward_allowed;
+    ring_seen_t seen[$];
+    ring_seen_t frames[$][$];
+    ring_seen_t frame[$];
+    ring_acquire();
+    request  = '{8'(NODE_ID), 8'h00};
+    other    = '{8'h1E, 8'h0D, 8'h1C};
+    response = '{8'h80 | 8'(NODE_ID), ID_VALUE[31:24], ID_VALUE[23:16], ID_VALUE[15:8], ID_VALUE[7:0]};
+    ring_send(request, 2, 0, first_edge, last_edge);
+    wait (ring_rx.size() > 0 || ring_edge > last_edge + 40);
+    if (ring_rx.size() == 0) begin
+      fail("no response to the read of ID that meets a frame for another node");
+      ring_stop_clock();
+      ring_busy = 0;
+      return;
+    end
+
+    // the other frame, sampled from start_edge + offset on
+    start_edge = ring_rx[0].at_edge;
+    other_edge = start_edge + offset;
+    for (int i = 1; i < offset; i++)
+      ring_tx.push_back('{frame: 1'b0, data: 8'($urandom)});
+    foreach (other[i])
+      ring_tx.push_back('{frame: 1'b1, data: other[i]});
+    repeat (3)
+      ring_tx.push_back('{frame: 1'b0, data: 8'($urandom)});
+    wait (ring_edge >= other_edge + other.size() + 4);
+    seen = ring_rx;
+    ring_rx.delete();
+
+    // frames on ring_out, split at idle cycles
+    foreach (seen[i]) begin
+      if (seen[i].start && frame.size() > 0) begin
+        frames.push_back(frame);
+        frame.delete();
+      end
+      frame.push_back(seen[i]);
+    end
+    if (frame.size() > 0)
+      frames.push_back(frame);
+
+    // the response alone, or the response and then the other frame two cycles after it arrived
+    lost_allowed    = other_edge <= start_edge + response.size() - 1 + 2;
+    forward_allowed = other_edge + 2 > start_edge + response.size();
+    if (frames.size() == 0 || frames[0].size() != response.size() || frames[0][0].at_edge != start_edge) begin
+      fail($sformatf("ring_out frame %s from ring edge %0d where the %0d-byte read response is due (frame for another node from edge %0d); a frame that arrives while a response is sent is lost whole, and every frame on ring_out is whole and follows an idle cycle",
+                     (frames.size() > 0) ? bytes_text(frames[0]) : "none", start_edge, response.size(), other_edge));
+    end else begin
+      foreach (response[i])
+        if (frames[0][i].data != response[i])
+          fail($sformatf("read response %s, expected byte %0d to be %02h", bytes_text(frames[0]), i, response[i]));
+      if (frames.size() == 1 && !lost_allowed)
+        fail($sformatf("frame for another node from ring edge %0d, after the response that ended at %0d, was not forwarded",
+                       other_edge, start_edge + response.size() - 1));
+      if (frames.size() == 2) begin
+        bit whole;
+        whole = frames[1].size() == other.size() && frames[1][0].at_edge == other_edge + 2;
+        foreach (other[i])
+          if (i < frames[1].size() && frames[1][i].data != other[i])
+            whole = 0;
+        if (!whole || !forward_allowed)
+          fail($sformatf("ring_out frame %s from ring edge %0d after the read response; the frame %02h %02h %02h from edge %0d is lost whole or forwarded whole two cycles later after an idle cycle",
+                         bytes_text(frames[1]), frames[1][0].at_edge, other[0], other[1], other[2], other_edge));
+      end
+      if (frames.size() > 2)
+        fail($sformatf("%0d frames on ring_out for one response and one frame for another node", frames.size()));
+    end
+    ring_transactions++;
+    ring_stop_clock();
+    ring_busy = 0;
+  endtask
+
   task automatic test_ring_stop();
     bit          error;
     logic [31:0] data;
@@ -1570,6 +1699,11 @@ module qtr_tb;
         reg_check_all();
       end
     end
+
+    // a frame for another node that meets the node's response
+    for (int offset = 1; offset <= 8; offset++)
+      ring_response_meets_frame(offset);
+    reg_check(0);
     ring_stop_between = 1;
     settle();
     run_edges(500);
@@ -1721,6 +1855,142 @@ module qtr_tb;
       reg_write(8 + $urandom_range(3), {16'd0, 8'($urandom_range(20, 100)), 8'($urandom_range(20, 100))});
   endtask
 
+  // stop rx_clk after the edge at which the model's rotation reaches r
+  task automatic stop_at_rotation(int r);
+    realtime start;
+    start = $realtime;
+    forever begin
+      @(posedge rx_clk);
+      #0.5;
+      if (model.correlating && model.rotation - 1 >= r)
+        break;
+      if ($realtime - start > 5000.0) begin
+        fail($sformatf("the run did not reach rotation %0d", r));
+        break;
+      end
+    end
+    if (model.rotation - 1 != r)
+      fail($sformatf("stop meant for rotation %0d came at %0d", r, model.rotation - 1));
+    rx_stop_high = 0;
+    rx_hold      = 1;
+    wait (rx_stopped);
+  endtask
+
+  // stop rx_clk after the first edge at which the decoder samples dec_soft_valid at 0
+  task automatic stop_at_run_end();
+    realtime start;
+    start = $realtime;
+    forever begin
+      @(posedge rx_clk);
+      #0.5;
+      if (model.run_length == 0 || $realtime - start > 3000.0)
+        break;
+    end
+    if (model.run_length != 0)
+      fail("the run did not end after the configuration transfer");
+    rx_stop_high = 0;
+    rx_hold      = 1;
+    wait (rx_stopped);
+  endtask
+
+  // idle entry while rx_clk is stopped, then every report drained; what never came is dropped from
+  // the model's list once it has failed, so the next run starts clean
+  task automatic idle_through_stop();
+    reg_write(1, 0);
+    #200.0;
+    rx_hold = 0;
+    wait (!rx_stopped);
+    settle();
+    drain_reports(20000.0);
+    model.expected.delete();
+  endtask
+
+  // DEC_LATENCY 224 to 8 in a run that has not correlated: no report
+  task automatic latency_in_short_run();
+    longint  received;
+    longint  made;
+    bit      written;
+    realtime start;
+    reg_write(1, 0);
+    reg_write(3, 224);
+    reg_write(4, 1);
+    settle();
+    drain_reports(20000.0);
+    received = reports_received;
+    made     = model.reports_made;
+    reg_write(1, 1);
+    start = $realtime;
+    while (model.run_length < 40 && $realtime - start < 3000.0)
+      @(posedge rx_clk);
+    if (model.run_length < 40)
+      fail("no run of valid soft words after ENABLE at DEC_LATENCY 224");
+    written = 0;
+    fork
+      begin
+        reg_write(3, 8);
+        written = 1;
+      end
+    join_none
+    stop_at_run_end();
+    wait (written);
+    if (model.ended_length >= 224 + WINDOW_EXTRA)
+      fail($sformatf("the run at DEC_LATENCY 224 lasted %0d edges and correlated", model.ended_length));
+    idle_through_stop();
+    if (reports_received - received != model.reports_made - made)
+      fail($sformatf("%0d reports for a run of %0d valid edges at DEC_LATENCY 224, which never correlated; the clear's edge belongs to the run that the clear ends, with that run's DEC_LATENCY",
+                     reports_received - received, model.ended_length));
+  endtask
+
+  // DEC_LATENCY 8 to 224 written while rx_clk is stopped after rotation r, so that the transfer's
+  // clear ends the run a few edges after the return
+  task automatic latency_at_clear_edge(int r);
+    longint           received;
+    longint           made;
+    int               last;
+    int               reports;
+    int               begun;
+    int               complete;
+    logic [7:0][31:0] words;
+    logic [31:0]      word0;
+    logic [31:0]      word1;
+    reg_write(3, 8);
+    settle();
+    reg_write(1, 1);
+    received = reports_received;
+    made     = model.reports_made;
+    stop_at_rotation(r);
+    reg_write(3, 224);
+    #200.0;
+    rx_hold = 0;
+    wait (!rx_stopped);
+    stop_at_run_end();
+    last = model.ended_rotation - 1;
+    idle_through_stop();
+
+    // the run's reports at INTERVAL 1: interval n begun from r = SEGMENT * n, complete from
+    // r = SEGMENT * (n + 2) - 3, and the clear's edge counted
+    begun    = last / SEGMENT + 1;
+    complete = (last >= 2 * SEGMENT - 3) ? (last - SEGMENT + 3) / SEGMENT : 0;
+    reports  = int'(reports_received - received);
+    if (last < 0)
+      fail($sformatf("the run stopped after rotation %0d did not correlate", r));
+    if (reports != int'(model.reports_made - made) || reports != begun)
+      fail($sformatf("%0d reports for a run whose clear's edge is at rotation %0d, where %0d intervals have begun; the clear's edge belongs to the run that the clear ends, with that run's DEC_LATENCY and INTERVAL",
+                     reports, last, begun));
+    for (int n = 0; n < reports && n < begun; n++) begin
+      words = logged_report(received + n);
+      word0 = words[0];
+      word1 = words[1];
+      if (n < complete && (word0[16] || word1[15:0] != 16'd1))
+        fail($sformatf("interval %0d is complete at the clear's edge at rotation %0d under the run's DEC_LATENCY 8, but its report begins %08h %08h",
+                       n, last, word0, word1));
+      if (n >= complete && (!word0[16] || word1[15:0] != 16'd0))
+        fail($sformatf("interval %0d, begun by the clear's edge at rotation %0d, is not reported as interrupted with no segment: %08h %08h",
+                       n, last, word0, word1));
+    end
+    $display("bench: stop after rotation %0d, clear's edge at rotation %0d, %0d reports", r, last, reports);
+  endtask
+
   task automatic test_cfg_stopped();
     logic [31:0] data;
     power_on();
@@ -1759,6 +2029,18 @@ module qtr_tb;
       reg_check(12);
       reg_check(13);
     end
+
+    // DEC_LATENCY at the clear's edge
+    latency_in_short_run();
+    for (int r = SEGMENT - 9; r < SEGMENT; r++)
+      latency_at_clear_edge(r);
+    for (int r = 2 * SEGMENT - 14; r < 2 * SEGMENT; r++)
+      latency_at_clear_edge(r);
+    reg_write(3, base_latency);
+    reg_write(4, base_interval);
+    reg_write(1, 1);
+    settle();
+    wait_run();
     finish_test();
   endtask
 
@@ -1781,6 +2063,68 @@ module qtr_tb;
     check_outputs_zero("end of pulse");
     por_n      = 1;
     ready_mode = 0;
+  endtask
+
+  // por_n released with ring_clk running and a read of ID whose first byte the node samples on the
+  // second ring_clk edge after the release, while the ring domain is still in reset: not answered
+  task automatic ring_request_in_reset();
+    logic [7:0] bytes[$];
+    ring_seen_t seen[$];
+    ring_acquire();
+    bytes    = '{8'(NODE_ID), 8'h00};
+    ring_run = 1;
+    @(posedge ring_clk);
+    #(2.0 + real'($urandom_range(150)) / 10.0);
+    por_n = 0;
+    #(60.0 + real'($urandom_range(200)) / 10.0);
+    @(posedge ring_clk);
+    #(2.0 + real'($urandom_range(150)) / 10.0);
+    por_n = 1;
+
+    // idle at the first edge, the frame from the second on
+    ring_rx.delete();
+    foreach (bytes[i])
+      ring_tx.push_back('{frame: 1'b1, data: bytes[i]});
+    repeat (20)
+      ring_tx.push_back('{frame: 1'b0, data: 8'($urandom)});
+    wait (ring_tx.size() == 0);
+    repeat (2)
+      @(posedge ring_clk);
+    seen = ring_rx;
+    ring_rx.delete();
+    foreach (seen[i])
+      if (seen[i].start && seen[i].data[7] && seen[i].data[5:0] == 6'(NODE_ID))
+        fail($sformatf("ring_out frame %s answers a request whose first byte came on the second ring_clk edge after por_n, while the ring domain is in reset",
+                       bytes_text(seen)));
+    ring_stop_clock();
+    ring_busy = 0;
+  endtask
+
+  task automatic transfer_over_rx_reset();
+    logic [31:0] status;
+    reg_write(3, 40);
+    settle();
+    run_edges(30 + $urandom_range(100));
+    rx_stop_once(0.0, 1);
+    #(real'($urandom_range(200)));
+    por_n = 0;
+    #(60.0 + real'($urandom_range(100)));
+    por_n = 1;
+    #(100.0 + real'($urandom_range(200)));
+    reg_write(3, 48);
+    reg_read(2, status);
+    if (status[1] != 1'b1)
+      fail($sformatf("STATUS reads %08h with a write made while the rx domain is in reset", status));
+    rx_hold = 0;
+    wait (!rx_stopped);
+    run_edges(40);
+    #500.0;
+    reg_read(2, status);
+    if (status[1] != 1'b0)
+      fail($sformatf("STATUS reads %08h 500 ns after the rx domain left reset with a transfer outstanding; the transfer is applied",
+                     status));
+    reg_check(3);
+    settle();
   endtask
 
   task automatic test_reset();
@@ -1816,6 +2160,18 @@ module qtr_tb;
     configure(12, 1, 3, deskew_for(8, 0, 0, 0, 0), weights_of(60, 0, 50, 0, 40, 0, 30, 0));
     run_edges(500);
 
+    // por_n with a request on the ring's last reset edge
+    ring_stop_between = 0;
+    ring_request_in_reset();
+    ring_stop_between = 1;
+    reg_check(0);
+
+    // one transfer after por_n, then por_n with rx_clk stopped and a transfer of the same parity
+    // outstanding when the rx domain leaves reset
+    transfer_over_rx_reset();
+    configure(12, 1, 3, deskew_for(8, 0, 0, 0, 0), weights_of(60, 0, 50, 0, 40, 0, 30, 0));
+    run_edges(300);
+
     // the restart alone in mid-traffic, at random points of the intervals
     for (int i = 0; i < 36; i++) begin
       run_edges(40 + $urandom_range(300));
@@ -1843,6 +2199,57 @@ module qtr_tb;
   // -------------------------------------------------------------------------
   // Test: back-pressure on the report port
   // -------------------------------------------------------------------------
+  // pnt_report_ready at 1 on every sys_clk edge while stops of rx_clk cut one interval each
+  task automatic backpressure_stops(real length_ns);
+    longint  dropped;
+    longint  received;
+    longint  made;
+    int      stops;
+    realtime start;
+    realtime step_start;
+    reg_write(1, 0);
+    settle();
+    drain_reports(30000.0);
+    configure(8, 1, 3, deskew_for(6, 0, 0, 0, 0), weights_of(60, 5, 50, -5, 40, 5, 30, -5));
+    ready_mode = 0;
+    dropped    = dropped_total;
+    received   = reports_received;
+    made       = model.reports_made;
+    stops      = 0;
+    start      = $realtime;
+    while ($realtime - start < length_ns) begin
+      // valid soft words and the first correlating edge
+      step_start = $realtime;
+      while (!model.correlating && $realtime - step_start < 3000.0) begin
+        @(posedge rx_clk);
+        #0.5;
+      end
+      if (!model.correlating) begin
+        fail("no correlating edge after the restart");
+        break;
+      end
+
+      // a flagged stop, then rx_clk until pnt_rx_lost falls
+      rx_stop_once(150.0, 0);
+      step_start = $realtime;
+      while (!pnt_rx_lost && $realtime - step_start < 300.0)
+        @(posedge sys_clk);
+      while (pnt_rx_lost && $realtime - step_start < 2000.0)
+        @(posedge sys_clk);
+      stops++;
+    end
+    reg_write(1, 0);
+    settle();
+    drain_reports(30000.0);
+    if (dropped_total != dropped)
+      fail($sformatf("%0d reports dropped in %0d rx_clk stops while pnt_report_ready was 1 on every sys_clk edge; no report is lost",
+                     dropped_total - dropped, stops));
+    if (reports_received - received != model.reports_made - made)
+      fail($sformatf("%0d reports received for %0d intervals in %0d rx_clk stops with pnt_report_ready at 1",
+                     reports_received - received, model.reports_made - made, stops));
+    $display("bench: %0d rx_clk stops with pnt_report_ready at 1, %0d reports", stops, reports_received - received);
+  endtask
+
   task automatic test_backpressure();
     int      waiting;
     longint  dropped_before;
@@ -1875,24 +2282,38 @@ module qtr_tb;
     ready_mode    = 1;
     ready_percent = 20;
     run_edges(1500);
+
+    // reports under repeated stops, every beat taken
+    backpressure_stops(60000.0);
     finish_test();
   endtask
 
   // -------------------------------------------------------------------------
   // Test: extreme settings, every register and error responses
   // -------------------------------------------------------------------------
-  task automatic check_skews(int skew2, int skew3);
-    foreach (model.skew_words[i])
-      if ($signed(model.skew_words[i][11:8]) != skew2 || $signed(model.skew_words[i][15:12]) != skew3)
-        fail($sformatf("stimulus does not put the peaks at lags %0d and %0d: word 5 %08h", skew2, skew3,
-                       model.skew_words[i]));
-    if (model.skew_words.size() == 0)
+  // the complete reports that the model made since it had made the given number
+  task automatic check_skews(int skew2, int skew3, longint made_before);
+    int seen;
+    int first;
+    seen  = 0;
+    first = model.made_log.size() - int'(model.reports_made - made_before);
+    if (first < 0)
+      first = 0;
+    for (int i = first; i < model.made_log.size(); i++)
+      if (!model.made_log[i][0][16]) begin
+        seen++;
+        if ($signed(model.made_log[i][5][11:8]) != skew2 || $signed(model.made_log[i][5][15:12]) != skew3)
+          fail($sformatf("stimulus does not put the peaks at lags %0d and %0d: word 5 %08h", skew2, skew3,
+                         model.made_log[i][5]));
+      end
+    if (seen == 0)
       fail("no complete report to check the extreme lags with");
   endtask
 
   task automatic test_extremes();
     bit          error;
     logic [31:0] data;
+    longint      made;
     power_on();
     decision_drop_percent = 5;
 
@@ -1908,9 +2329,9 @@ module qtr_tb;
     // peaks at the extreme lags, DEC_LATENCY 224, a longer interval
     set_stream(22, 20, 14, 12, 3, 6, 0, 2, 3);
     configure(224, 3, 4, deskew_for(8, 0, 0, -LAG_LOW, (K + 1) / 2 - 1), weights_of(70, 10, 60, -10, 8, 0, 8, 0));
-    model.skew_words.delete();
+    made = model.reports_made;
     run_edges(224 + 5 * 3 * SEGMENT);
-    check_skews(-LAG_LOW, (K + 1) / 2 - 1);
+    check_skews(-LAG_LOW, (K + 1) / 2 - 1, made);
     drain_reports(10000.0);
 
     // saturation at SHIFT 0, then SHIFT 15
@@ -2624,6 +3045,73 @@ module qtr_tb;
     reg_check(14);
   endtask
 
+  // (l) a second stop a few edges after the first one's return, before pnt_rx_lost falls
+  task automatic lost_case_second_stop();
+    longint      return_edge;
+    longint      cleared;
+    longint      first_valid;
+    logic [31:0] count;
+    lost_start("l");
+    reg_write(6, 32'h0000_FFFF);
+    settle();
+    for (int edges = 1; edges <= 8; edges++) begin
+      wait_run();
+      run_edges(50);
+
+      // 300 ns, then the given number of edges
+      rx_stop_high = 0;
+      rx_stop_ns   = 300.0;
+      wait (rx_stopped);
+      wait (!rx_stopped);
+      repeat (edges)
+        @(posedge rx_clk);
+
+      // 600 ns
+      rx_stop_high = 0;
+      rx_stop_ns   = 600.0;
+      wait (rx_stopped);
+      #250.0;
+      if (!pnt_rx_lost)
+        fail($sformatf("lost_flag case l: pnt_rx_lost is 0 250 ns into a stop that began %0d edges after the return",
+                       edges));
+      wait (!rx_stopped);
+      @(posedge rx_clk);
+      #0.5;
+      return_edge = rx_edge;
+      lost_quiet();
+      wait_run();
+
+      // the run after the clear within 32 cycles, counted from 1 at the first edge after the return
+      cleared     = -1;
+      first_valid = -1;
+      for (longint e = return_edge; e <= rx_edge && first_valid < 0; e++)
+        if (!model.soft_valid[int'(e % HISTORY)] && cleared < 0)
+          cleared = e;
+        else if (model.soft_valid[int'(e % HISTORY)] && cleared >= 0)
+          first_valid = e;
+      if (cleared < 0)
+        fail($sformatf("lost_flag case l: dec_soft_valid never fell after the return of a stop that began %0d edges after the previous return",
+                       edges));
+      else if (first_valid < 0 || first_valid - return_edge + 1 > RESTART_LIMIT)
+        fail($sformatf("lost_flag case l: dec_soft_valid first sampled at 1 at cycle %0d after the return of a stop that began %0d edges after the previous return",
+                       first_valid - return_edge + 1, edges));
+
+      // the first valid soft word after the clear takes samples from the return on
+      if (first_valid >= 0 && model.oldest_sample_edge(model.latest(), first_valid) < return_edge)
+        fail($sformatf("lost_flag case l: the first valid soft word after the return at edge %0d (edge %0d) uses samples of edge %0d; the stop restarts the sample path",
+                       return_edge, first_valid, model.oldest_sample_edge(model.latest(), first_valid)));
+
+      // LOST_COUNT counts the rises of pnt_rx_lost
+      reg_read(12, count);
+      if (count != ((lost_rises > 65535) ? 32'd65535 : 32'(lost_rises)))
+        fail($sformatf("lost_flag case l: LOST_COUNT reads %0d after pnt_rx_lost rose %0d times (stop after %0d edges); LOST_COUNT counts the times pnt_rx_lost is set",
+                       count, lost_rises, edges));
+    end
+    status_expect("after the stops", 32'h0000_0008);
+    reg_write(6, {16'd0, base_deskew});
+    settle();
+  endtask
+
   // (j) the revision in ID
   task automatic lost_case_id();
     lost_case = "j";
@@ -2669,6 +3157,8 @@ module qtr_tb;
       lost_case_unarmed();
     if (chosen == "all" || chosen == "i")
       lost_case_config();
+    if (chosen == "all" || chosen == "l")
+      lost_case_second_stop();
     if (chosen == "all" || chosen == "h")
       lost_case_resets();
     lost_case = chosen;

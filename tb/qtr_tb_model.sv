@@ -157,9 +157,23 @@ package qtr_tb_model_pkg;
     cfg_t   run_cfg;
     int     run_latency;
     longint clear_bound_edge;
+    longint stop_bound_edge;
+    longint stop_deadline_edge;
+    longint run_first_oldest;
+    bit     run_stale_reported;
     int     rotation;
+    int     ended_rotation;
+    int     ended_length;
     bit     correlating;
     longint entry[3][ACCUMULATORS];
+
+    // correlating edge waiting for the next edge
+    bit         held;
+    longint     held_edge;
+    int         held_rotation;
+    bit         held_decision_valid;
+    logic [3:0] held_decisions;
+    longint     held_ps;
 
     // statistics and results
     report_t expected[$];
@@ -171,8 +185,8 @@ package qtr_tb_model_pkg;
     string   last_error;
     bit      verbose;
 
-    // word 5 of every complete report made
-    logic [31:0] skew_words[$];
+    // the newest reports made, for checks of the stimulus
+    logic [7:0][31:0] made_log[$];
 
     function new();
       errors = 0;
@@ -204,10 +218,23 @@ package qtr_tb_model_pkg;
       clear_bound_edge = at_edge;
       candidates.delete();
       expected.delete();
+      stop_bound_edge    = at_edge;
+      stop_deadline_edge = at_edge;
+      run_first_oldest   = at_edge;
+      ended_rotation     = 0;
+      ended_length       = 0;
+      held               = 0;
       for (int i = 0; i < HISTORY; i++) begin
         soft_valid[i] = 0;
         soft_word[i]  = '0;
       end
+    endfunction
+
+    // rx_clk returned at at_edge after a stop that must be flagged, so valid words from samples taken
+    // before at_edge end before at_edge + limit
+    function void stop_return(longint at_edge, int limit);
+      stop_bound_edge    = at_edge;
+      stop_deadline_edge = at_edge + limit;
     endfunction
 
     function cfg_t latest();
@@ -308,8 +335,9 @@ package qtr_tb_model_pkg;
       r.created_ps = now_ps;
       expected.push_back(r);
       reports_made++;
-      if (!words[0][16])
-        skew_words.push_back(words[5]);
+      made_log.push_back(words);
+      if (made_log.size() > 64)
+        void'(made_log.pop_front());
     endfunction
 
     function void push_wildcard(longint now_ps);
@@ -400,8 +428,13 @@ package qtr_tb_model_pkg;
           if (verbose)
             $display("model %0.1f ns: run of %0d words from edge %0d ends, %0d correlating edges", $realtime,
                      run_length, run_first_edge, rotation);
+          if (resolved)
+            apply_held(1);
+          held = 0;
           end_run(now_ps);
           clear_bound_edge = at_edge - 1;
+          ended_rotation   = resolved ? rotation : 0;
+          ended_length     = run_length;
         end
         run_length  = 0;
         resolved    = 0;
@@ -418,6 +451,17 @@ package qtr_tb_model_pkg;
       // soft_in word against every remaining candidate
       check_soft(at_edge, soft_in);
 
+      // samples from before a flagged stop's return leave the run at its restart
+      if (run_length == 1) begin
+        run_first_oldest   = (candidates.size() > 0) ? oldest_sample_edge(history[candidates[0]], at_edge) : at_edge;
+        run_stale_reported = 0;
+      end
+      if (run_first_oldest < stop_bound_edge && at_edge >= stop_deadline_edge && !run_stale_reported) begin
+        fail($sformatf("edge %0d: the run of valid soft words from edge %0d, with samples of edge %0d, continues after the rx_clk stop that ended at edge %0d; a flagged stop restarts the sample path",
+                       at_edge, run_first_edge, run_first_oldest, stop_bound_edge));
+        run_stale_reported = 1;
+      end
+
       // pick the configuration lead the first possible correlating at_edge
       if (!resolved && !unresolved && run_length >= min_candidate_latency() + WINDOW_EXTRA - 1)
         resolve(now_ps);
@@ -429,18 +473,39 @@ package qtr_tb_model_pkg;
       if (!correlating)
         return;
       correlating_edges++;
-      n_begin_and_accumulate(at_edge, decision_valid, decisions);
+      apply_held(0);
+      held                = 1;
+      held_edge           = at_edge;
+      held_rotation       = rotation;
+      held_decision_valid = decision_valid;
+      held_decisions      = decisions;
+      held_ps             = now_ps;
+      rotation++;
+    endfunction
+
+    // A correlating edge is applied at the next edge, because a decision that meets a clear is ignored
+    // and the pins show the clear's edge only when dec_soft_valid has fallen after it
+    function void apply_held(bit clear_edge);
+      int saved;
+      int slot;
+      if (!held)
+        return;
+      saved    = rotation;
+      rotation = held_rotation;
+      n_begin_and_accumulate(held_edge, held_decision_valid && !clear_edge, held_decisions);
       slot = rotation - SEGMENT + 3;
       if (slot > 0 && slot % (SEGMENT * int'(run_cfg.interval)) == 0) begin
         int n;
         n = slot / (SEGMENT * int'(run_cfg.interval)) - 1;
-        push_report(make_report(n % 3, 0, int'(run_cfg.interval)), now_ps);
+        push_report(make_report(n % 3, 0, int'(run_cfg.interval)), held_ps);
       end
-      rotation++;
+      rotation = saved;
+      held     = 0;
     endfunction
 
     function void start_run(longint at_edge, longint now_ps);
       runs++;
+      held           = 0;
       run_first_edge = at_edge;
       run_failed     = 0;
       resolved       = 0;
