@@ -1317,9 +1317,9 @@ module qtr_tb;
   logic [15:0] base_deskew;
   logic [63:0] base_weights;
 
-  // the register writes of a configuration, and ENABLE last
+  // the register writes of a configuration, and ENABLE last; alone waits for each transfer to end
   task automatic write_configuration(int latency, int interval, int shift, logic [15:0] deskew,
-                                     logic [63:0] weights);
+                                     logic [63:0] weights, bit alone = 0);
     base_latency  = latency;
     base_interval = interval;
     base_shift    = shift;
@@ -1337,7 +1337,22 @@ module qtr_tb;
         default: {address, value} = {32'(step + 4), 16'd0, weights[16*(step-4) +: 16]};
       endcase
       reg_write(address, value);
+      if (alone)
+        transfer_done();
     end
+  endtask
+
+  // a write with no transfer outstanding starts exactly one, so this keeps the transfers counted
+  task automatic transfer_done();
+    logic [31:0] status;
+    int          polls;
+    for (polls = 0; polls < 20; polls++) begin
+      reg_read(2, status);
+      if (!status[1])
+        break;
+    end
+    if (polls == 20)
+      fail($sformatf("CFG_BUSY stays 1 after a write with rx_clk running (STATUS %08h)", status));
   endtask
 
   // reconfiguration goes through idle, as a user would do it, so every run has one known configuration
@@ -2127,6 +2142,75 @@ module qtr_tb;
     settle();
   endtask
 
+  // rx_clk stopped over por_n, then one rising edge and a second stop, so the rx domain is still in
+  // reset with a write outstanding. Every transfer before the stop runs alone, so the configuration
+  // toggle that the reset-free synchronizer holds through por_n is known (1 after nine transfers).
+  task automatic reset_one_edge(bit toggle);
+    logic [31:0] status;
+    int          measured;
+
+    // por_n with rx_clk running, then the transfers one at a time
+    por_n = 0;
+    #100.0;
+    por_n = 1;
+    #200.0;
+    if (!toggle) begin
+      reg_write(4, 32'd1);
+      transfer_done();
+    end
+    write_configuration(12, 1, 3, deskew_for(8, 0, 0, 0, 0), weights_of(60, 0, 50, 0, 40, 0, 30, 0), 1);
+    settle();
+    wait_run();
+    run_edges(200);
+
+    // stop in the low phase, por_n, and one write while the rx domain is in reset
+    stop_label   = "reset_one_edge";
+    rx_stop_high = 0;
+    rx_hold      = 1;
+    wait (rx_stopped);
+    #200.0;
+    por_n = 0;
+    #100.0;
+    por_n = 1;
+    #200.0;
+    reg_write(8, {16'd0, 8'd20, 8'd90});
+    reg_read(2, status);
+    if (status[1:0] != 2'b11)
+      fail($sformatf("STATUS reads %08h with a write made while rx_clk is stopped in reset", status));
+
+    // one rising edge, then the clock stops high: the rx reset is not yet released
+    rx_hold = 0;
+    wait (!rx_stopped);
+    rx_stop_high = 1;
+    rx_hold      = 1;
+    wait (rx_stopped);
+    #200.0;
+    reg_read(2, status);
+    if (status[1:0] != 2'b11)
+      fail($sformatf("STATUS reads %08h after one rx_clk edge in reset, CFG_BUSY and RX_LOST should be 1", status));
+
+    // the whole configuration while stopped, then the return
+    write_configuration(12, 1, 3, deskew_for(8, 0, 0, 0, 0), weights_of(60, 0, 50, 0, 40, 0, 30, 0));
+    reg_read(2, status);
+    if (status[1:0] != 2'b11)
+      fail($sformatf("STATUS reads %08h after writes while rx_clk is stopped in reset", status));
+    measured = restarts_measured;
+    #200.0;
+    rx_hold = 0;
+    wait (!rx_stopped);
+
+    // every write arrives, CFG_BUSY clears and valid soft words return within the restart limit
+    settle();
+    wait_run();
+    run_edges(STOP_WINDOW);
+    if (restarts_measured != measured + 1)
+      fail("the return after a stop over por_n was not timed");
+    for (int address = 1; address < 12; address++)
+      if (is_config_register(address))
+        reg_check(address);
+    stop_label = test_name;
+  endtask
+
   task automatic test_reset();
     bit          error;
     logic [31:0] data;
@@ -2191,6 +2275,10 @@ module qtr_tb;
       campaign_reset_ring();
       stops_done();
     end
+
+    // por_n over a stop, one edge in reset, with the configuration toggle at 1 and at 0
+    reset_one_edge(1);
+    reset_one_edge(0);
     stop_label = test_name;
     run_edges(400);
     finish_test();
@@ -3045,13 +3133,66 @@ module qtr_tb;
     reg_check(14);
   endtask
 
+  // pnt_rx_lost through the second stop of case l, sampled at falling sys_clk edges
+  bit      second_stop_open;
+  int      second_stop_edges;
+  realtime second_stop_last_rise;
+  int      second_stop_rises;
+  bit      second_stop_cleared;
+
+  // The earlier flag is cleared outright once the monitor has seen two changes of its divided rx_clk,
+  // which takes five edges. That clear comes within three sys_clk periods of the last edge, and the
+  // new flag four periods after it.
+  function automatic void second_stop_low(int low, realtime fall);
+    if (low == 1) begin
+      second_stop_rises++;
+    end else if (second_stop_edges >= 5 && !second_stop_cleared && fall - second_stop_last_rise <= 60.0 &&
+                 low <= 4) begin
+      second_stop_cleared = 1;
+    end else begin
+      fail($sformatf("lost_flag case l: pnt_rx_lost low for %0d sys_clk cycles during a stop that began %0d edges after a return; the flag falls for one sys_clk cycle and rises again",
+                     low, second_stop_edges));
+    end
+  endfunction
+
+  initial begin : second_stop_watch
+    bit      was_high;
+    int      low;
+    realtime fall;
+    second_stop_open = 0;
+    forever begin
+      wait (second_stop_open);
+      was_high = 0;
+      low      = 0;
+      while (second_stop_open) begin
+        @(negedge sys_clk);
+        if (!second_stop_open)
+          break;
+        if (pnt_rx_lost === 1'b1) begin
+          if (low > 0)
+            second_stop_low(low, fall);
+          was_high = 1;
+          low      = 0;
+        end else if (was_high) begin
+          if (low == 0)
+            fall = $realtime - 10.0;
+          low++;
+        end
+      end
+    end
+  end
+
   // (l) a second stop a few edges after the first one's return, before pnt_rx_lost falls
   task automatic lost_case_second_stop();
     longint      return_edge;
     longint      cleared;
     longint      first_valid;
     logic [31:0] count;
+    int          shown;
+    string       shown_edges;
     lost_start("l");
+    shown       = 0;
+    shown_edges = "";
     reg_write(6, 32'h0000_FFFF);
     settle();
     for (int edges = 1; edges <= 8; edges++) begin
@@ -3066,9 +3207,14 @@ module qtr_tb;
       repeat (edges)
         @(posedge rx_clk);
 
-      // 600 ns
-      rx_stop_high = 0;
-      rx_stop_ns   = 600.0;
+      // 600 ns, watched from its last edge to the return
+      second_stop_edges     = edges;
+      second_stop_last_rise = $realtime;
+      second_stop_rises     = 0;
+      second_stop_cleared   = 0;
+      second_stop_open      = 1;
+      rx_stop_high          = 0;
+      rx_stop_ns            = 600.0;
       wait (rx_stopped);
       #250.0;
       if (!pnt_rx_lost)
@@ -3076,6 +3222,11 @@ module qtr_tb;
                        edges));
       wait (!rx_stopped);
       @(posedge rx_clk);
+      second_stop_open = 0;
+      if (second_stop_rises > 0) begin
+        shown++;
+        shown_edges = {shown_edges, $sformatf(" %0d", edges)};
+      end
       #0.5;
       return_edge = rx_edge;
       lost_quiet();
@@ -3107,6 +3258,8 @@ module qtr_tb;
         fail($sformatf("lost_flag case l: LOST_COUNT reads %0d after pnt_rx_lost rose %0d times (stop after %0d edges); LOST_COUNT counts the times pnt_rx_lost is set",
                        count, lost_rises, edges));
     end
+    $display("bench: lost_flag case l, pnt_rx_lost fell for one sys_clk cycle and rose again in %0d of 8 second stops%s",
+             shown, (shown > 0) ? $sformatf(" (after%s edges)", shown_edges) : "");
     status_expect("after the stops", 32'h0000_0008);
     reg_write(6, {16'd0, base_deskew});
     settle();
