@@ -109,13 +109,14 @@ model-test:
 # ---------------------------------------------------------------------------
 # Hold and electrical ECO on the routed database of ECO_FROM, into ECO_VARIANT
 # ---------------------------------------------------------------------------
-# The tree is final after the clock tree stage. The ECO repairs hold, slew and
-# capacitance on sign-off's extraction, routes only the nets that it changes,
-# and leaves every clock net as it is.
+# The tree is final after the clock tree stage. The ECO takes out the rebuffer
+# chains, then sizes for setup and repairs hold, slew and capacitance on
+# sign-off's extraction, routes only the nets that it changes, and leaves
+# every clock net as it is.
 ECO_FROM    ?= base
 ECO_VARIANT ?= release
 ECO_DIR     := $(WORK)/results/ihp-sg13g2/qtr/$(ECO_VARIANT)
-ECO_INPUTS  := flow/eco_extract.tcl flow/eco_load.tcl flow/eco_route.tcl flow/eco_repair.tcl \
+ECO_INPUTS  := flow/eco_chains.tcl flow/eco_extract.tcl flow/eco_load.tcl flow/eco_route.tcl flow/eco_repair.tcl \
                flow/eco_drc.tcl flow/config.mk $(FLOW_SDC)
 ECO_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
           NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(ECO_VARIANT)
@@ -131,9 +132,10 @@ eco:
 	  for file in 1_2_yosys.v 2_floorplan.odb 4_cts.odb 5_route.sdc 6_final.odb 6_final.sdc; do \
 	    cp $(WORK)/results/ihp-sg13g2/qtr/$(ECO_FROM)/$$file $(ECO_DIR)/ || exit 1; \
 	  done && \
-	  QTR_ECO_DB=6_final.odb QTR_ECO_SPEF=6_0_eco_nominal.spef $(ECO_RUN) \
+	  $(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_chains.tcl RUN_LOG_NAME_STEM=6_0_eco_chains && \
+	  QTR_ECO_DB=6_0_chains.odb QTR_ECO_SPEF=6_0_eco_nominal.spef $(ECO_RUN) \
 	    run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract && \
-	  $(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+	  QTR_ECO_DB=6_0_chains.odb $(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco && \
 	  $(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_drc.tcl RUN_LOG_NAME_STEM=6_0_eco_drc && \
 	  $(ECO_RUN) do-6_final.sdc do-6_report do-gds && \
 	  echo $$hash > $(WORK)/stamps/$(ECO_VARIANT).hash; \

@@ -17,6 +17,37 @@ proc eco_unchanged {before inst} {
         && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]}
 }
 
+# A serial chain of buffers, named from its first cell to its last, is taken out
+# of the database: the loads of the last move to the net that feeds the first.
+# Returns that net's name, for eco_reroute.
+proc eco_bypass {block cells} {
+  set source [[[$block findInst [lindex $cells 0]] findITerm A] getNet]
+  set output [[[$block findInst [lindex $cells end]] findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $source
+    }
+  }
+  foreach name $cells {
+    set inst [$block findInst $name]
+    set net [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  return [$source getName]
+}
+
+# The net's driver is a pin of an SRAM
+proc eco_macro_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Only new, moved and resized cells move in legalization
 proc eco_legalize {block before} {
   foreach inst [$block getInsts] {
