@@ -244,7 +244,7 @@ were confirmed. The findings are listed below in the same form.
      - A stop over a por_n pulse, or a return while the monitor is still
        timing out. The late flag is about 80 ns on sys_clk, 12 rx cycles at
        6.666 ns instead of 11, and the rest of the sequence counts in rx
-       cycles. Release 1.2's RTL under the locked testbench at 6.666 ns
+       cycles. Release 1.2's RTL under release 1.2's testbench at 6.666 ns
        takes 33 cycles in +test=reset and +test=campaign.
      - high
      - The restart sequence is shortened to at most 30 cycles in the worst
@@ -268,7 +268,7 @@ were confirmed. The findings are listed below in the same form.
        die read the same ID, 0x51540102, though their restart logic
        differs.
      - low
-     - None. The locked testbench checks the ID, and release 2.0 changes no
+     - None. The testbench checks the ID, and release 2.0 changes no
        register or field that software reads. The grade is told apart by
        the die's part number at chip level.
      - the testbench's ID read; Nepheline-QTR integration notes, section 1

@@ -304,6 +304,35 @@ failed. Every report and register value of that run arrived. The worst
 restart is 26 cycles against the limit of 32, and the worst flag time
 140.0 ns against 200 ns.
 
+6.7 Release 2.1
+---------------
+
+Release 2.1's testbench reads the outputs 0.1 ns after a por_n fall that
+comes in the same time step as its check, and adds the cases of the four
+port mends and of the reset test (runs/r21.rst, section 1). ``make
+campaign`` at 6.666 ns and ``make campaign CAMPAIGN_DESIGN=design_g550.json``
+at 7.272 ns passed all 220 runs each on the RTL of run r21, with 2,518
+stops of rx_clk and 226 and 225 pauses of ring_clk. The run reset_ring with
+seed 9, which failed in release 2.0, passed at both periods.
+
+===========  ===========  ===========  =============  ===========  ===========  =============
+Scenario     Timed,       Flag worst,  Restart worst  Timed,       Flag worst,  Restart worst
+             6.666 ns     6.666 ns     6.666 ns       7.272 ns     7.272 ns     7.272 ns
+===========  ===========  ===========  =============  ===========  ===========  =============
+traffic      145          139.5        24             143          139.6        23
+ring_write   106          139.1        23             113          138.6        23
+sys_write    122          140.0        15             117          139.8        15
+report       146          139.9        23             163          137.2        23
+idle_entry   48           139.4        26             56           140.0        26
+idle_exit    132          139.7        22             131          139.2        24
+restart      159          139.5        22             145          139.8        24
+reset_rx     240          120.0        26             240          120.0        26
+reset_sys    0            139.4        .              0            138.7        .
+reset_ring   0            139.7        .              0            139.0        .
+===========  ===========  ===========  =============  ===========  ===========  =============
+
+The campaign was not run on run r21's final netlist.
+
 7 Bad inputs
 ============
 

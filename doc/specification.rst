@@ -443,22 +443,19 @@ cycles, which leaves the two cycles of margin below 30 that the 600 Mbaud
 grade is designed for. The counts assume the soft path of 8 stages.
 
 These counts are estimates from the structure of the design. The figures
-measured on the RTL are listed below. The testbench rows come from
-``signoff run signoff/qtr_g600.toml --only design,bench`` and ``signoff run
-signoff/qtr.toml --only design,bench``. The campaign rows come from
-``python3 scripts/campaign.py --seeds 20 --design FILE``, with design.json
-and with design_g550.json, which runs every scenario with 20 seeds and 12
-stops a run. The runs were made in a working checkout under build/, and
-their logs are not committed.
+measured on release 2.1's RTL are listed below. They come from ``python3
+scripts/campaign.py --seeds 20 --design FILE``, with design.json and with
+design_g550.json, which runs every scenario with 20 seeds and 12 stops a
+run (runs/r21.rst, section 5). Sign-off's testbench gives 19 and 17 cycles
+(bench_restart_cycles) and 139 and 131 ns (bench_rx_lost_flag_ns) at the
+two periods.
 
 =========  ========  ===========  ========  ========  ==========
 Run        rx_clk    Runs passed  Timed     Worst     Worst flag
                                   restarts  restart
 =========  ========  ===========  ========  ========  ==========
-testbench  6.666 ns  12 of 12     80        25        139.0 ns
-testbench  7.272 ns  12 of 12     78        25        139.5 ns
-campaign   6.666 ns  219 of 220   1,112     26        140.0 ns
-campaign   7.272 ns  220 of 220   1,119     26        140.0 ns
+campaign   6.666 ns  220 of 220   1,098     26        140.0 ns
+campaign   7.272 ns  220 of 220   1,108     26        140.0 ns
 =========  ========  ===========  ========  ========  ==========
 
 The worst restarts come from the stop over por_n (scenario reset_rx) and
@@ -466,12 +463,7 @@ from an idle entry that meets a stop with ENABLE set again behind it
 (idle_entry), which takes the same two transfers. The worst late-flag
 restart in traffic was 24 cycles at 6.666 ns and 23 at 7.272 ns, and a
 clock already flagged gave 15 cycles. Every report and register value that
-the testbench checks arrived in every run. The failed campaign run
-(reset_ring, seed 9) failed the check that the outputs are 0 while por_n
-is asserted. The testbench set por_n at the same picosecond at which that
-check, 0.5 ns after an rx_clk edge, read dec_soft_valid, which was before
-the simulator had applied the reset to the design. The run is counted as
-failed.
+the testbench checks arrived in every run.
 
 No restart request is ignored in the run or wake state, so the request of
 any stop that follows the release of the rx reset clears the sample path. A

@@ -1,28 +1,28 @@
 name,figure,value
-qtr,bench_cycles,13113
+qtr,bench_cycles,13087
 qtr,bench_full_end_ns,81454
 qtr,bench_full_start_ns,16006
-qtr,bench_idle_end_ns,93603
-qtr,bench_idle_start_ns,85603
+qtr,bench_idle_end_ns,93403
+qtr,bench_idle_start_ns,85403
 qtr,bench_latency_cycles,8
 qtr,bench_restart_cycles,17
 qtr,bench_rx_lost_clear_ns,111
 qtr,bench_rx_lost_flag_ns,131
 qtr,bench_symbols_per_cycle,4
-qtr,cell_area_um2,896301
+qtr,cell_area_um2,918117
 qtr,core_area_um2,2.92207e+06
 qtr,die_area_um2,2.99758e+06
 qtr,excepted_endpoints,760
 qtr,exceptions,31
-qtr,hold_slack_ns,0.079299
+qtr,hold_slack_ns,0.099926
 qtr,max_delays_ns,33.089
 qtr,period_ns,7.272
-qtr,power_mw,162.262
-qtr,setup_slack_ns,0.603048
-qtr,synth_cells,78506
+qtr,power_mw,164.362
+qtr,setup_slack_ns,0.632908
+qtr,synth_cells,79257
 qtr,throughput_msym_s,550.055
-qtr,timed_endpoints,22986
-qtr,wire_length_um,2.49381e+06
+qtr,timed_endpoints,23755
+qtr,wire_length_um,2.53568e+06
 qtr_g600,bench_cycles,13360
 qtr_g600,bench_full_end_ns,75366
 qtr_g600,bench_full_start_ns,15372
@@ -33,17 +33,17 @@ qtr_g600,bench_restart_cycles,19
 qtr_g600,bench_rx_lost_clear_ns,98
 qtr_g600,bench_rx_lost_flag_ns,139
 qtr_g600,bench_symbols_per_cycle,4
-qtr_g600,cell_area_um2,896301
+qtr_g600,cell_area_um2,918117
 qtr_g600,core_area_um2,2.92207e+06
 qtr_g600,die_area_um2,2.99758e+06
 qtr_g600,excepted_endpoints,760
 qtr_g600,exceptions,31
-qtr_g600,hold_slack_ns,0.079299
+qtr_g600,hold_slack_ns,0.099926
 qtr_g600,max_delays_ns,31.998
 qtr_g600,period_ns,6.666
-qtr_g600,power_mw,176.904
-qtr_g600,setup_slack_ns,0.015248
-qtr_g600,synth_cells,78506
+qtr_g600,power_mw,179.131
+qtr_g600,setup_slack_ns,0.045107
+qtr_g600,synth_cells,79257
 qtr_g600,throughput_msym_s,600.06
-qtr_g600,timed_endpoints,22986
-qtr_g600,wire_length_um,2.49381e+06
+qtr_g600,timed_endpoints,23755
+qtr_g600,wire_length_um,2.53568e+06

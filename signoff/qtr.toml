@@ -134,8 +134,8 @@ reason = "rx_clk divided by 8, watched from sys_clk through a two-stage synchron
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_report.write_gray*", "u_report.read_gray*"]
-reason = "report buffer pointers in Gray code, one bit changing per step, each bit through its own two-stage synchronizer"
+from = ["u_report.write_gray*", "u_report.read_gray*", "u_report.read_pointer[5]"]
+reason = "report buffer pointers in Gray code, one bit changing per step, each bit through its own two-stage synchronizer; the top Gray bit of the read pointer equals the binary pointer's, and synthesis keeps one register for both"
 
 [[crossing]]
 scheme = "qualified"

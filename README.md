@@ -7,45 +7,54 @@ combines the quadrants into 8-bit soft values for the decoder, correlates the
 returned decisions with every quadrant's samples at K = 6 lags, and sends
 angle errors, sum power and quadrant skew to the pointing controller. It is
 one flat level, `qtr`, on IHP SG13G2 with ten two-port SRAMs, with sys_clk at
-50 MHz and ring_clk at 25 MHz. Release 2.0 is one die in two speed grades:
+50 MHz and ring_clk at 25 MHz. Releases 2.0 and 2.1 are one die in two speed grades:
 600 Mbaud with rx_clk at 150 MHz (6.666 ns) and 550 Mbaud at 137.5 MHz
 (7.272 ns).
 
-![qtr layout, release 2.0 (run g600)](runs/g600/layout.png)
+![qtr layout, release 2.1 (run r21)](runs/r21/layout.png)
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 is release 1.2's logic, with the loss flag written in the RTL,
-rebuilt from RTL to GDS at 6.666 ns in the same outline, pin positions and
-macro rows (runs/g600.rst). The restart after an rx_clk stop is shorter, the
-correlator slices were changed for speed, the rx tree is balanced in the
-tree stage, and the SRAM input buffers, antenna diodes and spare cells are
-placed by the flow. The ID stays 0x51540102, and the part number tells the
-grades apart (doc/integration.rst, section 1).
+Release 2.1 is release 2.0 with four defects at the ports mended in the RTL
+and a new layout in the same outline, pin positions, macro rows and flow
+settings (runs/r21.rst). A frame for another node that arrives while a
+response is sent is now lost whole instead of glued onto the response. A
+transfer's DEC_LATENCY no longer judges the last edge of the run that its
+clear ends. A stop that begins before pnt_rx_lost has fallen gets a restart
+and a count of its own. The report port offers a beat every second sys_clk
+cycle instead of every sixth, so no report is dropped under repeated stops
+while the pointing controller takes every beat. The testbench has a case
+for each defect, and each fails on release 2.0's RTL. The ECO after routing
+now also takes out the rebuffer chains that repair_timing left, and
+buffers SRAM outputs near their limit.
 
-Release 2.0 is signed off at both grades on one database (run g600,
-runs/g600.rst, section 6). `make signoff` in a clean checkout of commit
-d33be4e with an empty build folder (NUM_CORES 8, SIGNOFF_JOBS 12) exited 0
-with all seven steps passed. An earlier clean-checkout run, started at
-34a45cc and brought forward to 000d87f before its sign-off steps, built the
-same 6_final.odb byte for byte and gave the same verdicts and figures.
+**Release 2.1 is not signed off.** The release database (variant release,
+commit 12a1d9f) was built in the working checkout from an empty build
+folder. A clean checkout of 12a1d9f built the same 6_final.odb, 6_final.v
+and 6_final.def byte for byte. Sign-off on it (`signoff run
+signoff/qtr_g600.toml -D variant=release --record` and the same for
+signoff/qtr.toml) gave these results:
 
-- `signoff run signoff/qtr_g600.toml -D variant=release`: **SIGNOFF PASS**,
-  29 passed, setup +0.015 ns at slow, hold +0.079 ns at fast.
-- `signoff run signoff/qtr.toml -D variant=release` (the 550 Mbaud limits,
-  same database): **SIGNOFF PASS**, 29 passed, setup +0.603 ns at slow.
-- `make views`, `make check-views`, `make check-spares`, `make
-  antenna-strict` and `scripts/measure.sh release` (8 passed, 0 failed)
-  passed.
-- `signoff run --release` on that database then gave **SIGNOFF PASS** for
-  both configurations.
+- Setup +0.045 ns at slow and hold +0.100 ns at fast at the 600 Mbaud
+  grade, electrical clean, and every check of function, layout and power
+  passed, except the two below.
+- clocks failed: four clock pins are over the 150 ps slew limit at the
+  typical corner, worst 214.9 ps at u_clkrst.shadow[3]. Their tree leaves
+  span up to 550 um. The tree stage built them, and no later stage touched
+  them. This is open in signoff/pending.
+- crossings failed: synthesis keeps one register for the top bit of the
+  report read pointer and of its Gray copy, so the crossing starts at
+  u_report.read_pointer[5], which no [[crossing]] entry named. Both
+  configurations now name it, and `signoff run --only crossings` on the
+  same database was run after the commit (section 6 of runs/r21.rst).
 
-Both sign-off runs list the lock check as not applicable, since the clean
-checkout has no locked originals to compare. `signoff run --only lock`
-passes for both configurations in the project's checkout, and CI runs it.
-The step lines and hashes are in runs/g600/release_run.txt. The netlists of
-that run are byte-identical to those of the working checkout's database,
-whose trials runs/g600.rst records.
+The rest of the release steps passed on this database: `make
+check-spares` (80 passed), `scripts/measure.sh release` (8 passed, 0
+failed), `make antenna-strict` (no gate marked) and the campaign at both
+grades on the RTL (220 of 220 runs each). `make views` and `make
+check-views` were not rerun for release 2.1. At the 550 Mbaud grade
+sign-off failed the same two checks and passed the rest, with setup
++0.633 ns.
 
 ## Releases
 
@@ -58,71 +67,62 @@ commit with an empty build folder, as listed below.
 | 1.1 | 6344e51 | `make signoff` | release 1.0, then ECO 1.1 (diodes, buffers, spares), variant r11 |
 | 1.2 | 2bd0c89 | `make signoff` | releases 1.0 and 1.1, then the metal-only ECO 1.2, variant r12 |
 | 2.0 | d33be4e | `make signoff` | the flow at 6.666 ns, its hold and electrical ECO (variant release), and sign-off of both grades |
+| 2.1 | 12a1d9f | `make eco` | the mended RTL through the flow and the extended ECO (variant release); not signed off |
 
-Their records stay in runs/ (release.rst, r11.rst, r12.rst).
+Their records stay in runs/ (release.rst, r11.rst, r12.rst, g600.rst,
+r21.rst). Release 2.0's ECO is the first pass of release 2.1's: its scripts
+are the same files at d33be4e.
 
 ## Targets and results
 
-The requirements' targets against run g600, for the 600 Mbaud grade unless
+The requirements' targets against run r21, for the 600 Mbaud grade unless
 marked. Timing, power and IR drop are sign-off's, with extraction at each
 corner. Skew, insertion, utilization, idle power, scan and four-state are
-`scripts/measure.sh release` in the same run. The stop and restart figures
-are the locked testbench's in sign-off and the campaign's on the RTL and
-on the final netlist (runs/g600.rst, section 1).
+`scripts/measure.sh release` on the same database. The stop and restart
+figures are the testbench's in sign-off and the campaign's on the RTL
+(runs/r21.rst, section 5).
 
-| Target | Limit | Release 2.0 | |
+| Target | Limit | Release 2.1 | |
 | --- | --- | --- | --- |
-| rx_clk setup, slow, OCV, func, 6.666 ns | slack >= 0 | +0.015 ns | met |
-| the same at 7.272 ns (550 Mbaud limits) | slack >= 0 | +0.603 ns | met |
-| setup, shift (all clocks 40 ns) | slack >= 0 | +4.211 ns | met |
-| hold, every corner, both modes | slack >= 0 | +0.079 ns at fast (+0.0793 ns, release 1.2's was +0.079 ns) | met, no margin gained over release 1.2 |
-| rx_clk skew over flip-flop and SRAM pins | 0.5 ns | 0.442 ns slow, 0.305 ns typical, 0.250 ns fast, 4,781 sinks; sign-off's figure 0.454 ns | met |
-| rx skew after the tree stage, no later change | 0.5 ns | 0.300 ns on global route after padding, 0.393 ns at the global route stage, 0.419 ns on the routed extraction | met |
-| sys_clk and ring_clk skew | 0.8 ns | 0.321 ns (462 sinks), 0.241 ns (95 sinks), slow | met |
-| insertion, every domain | 3.0 ns | 2.68, 1.39 and 0.76 ns at slow | met |
-| clock-pin slew | 150 ps | 115.1 ps worst | met |
+| rx_clk setup, slow, OCV, func, 6.666 ns | slack >= 0 | +0.045 ns (release 2.0: +0.015 ns) | met |
+| the same at 7.272 ns (550 Mbaud limits) | slack >= 0 | +0.633 ns | met |
+| hold, every corner, both modes | slack >= 0 | +0.100 ns at fast (release 2.0: +0.079 ns) | met |
+| rx_clk skew over flip-flop and SRAM pins | 0.5 ns | 0.453 ns slow, 0.350 ns typical, 0.283 ns fast, 4,789 sinks (release 2.0: 0.442 ns) | met |
+| sys_clk and ring_clk skew | 0.8 ns | 0.370 ns (642 sinks), 0.191 ns (95 sinks), slow | met |
+| insertion, every domain | 3.0 ns | 2.70, 1.47 and 0.70 ns at slow | met |
+| clock-pin slew | 150 ps | 214.9 ps worst at typical, 4 of 5,486 pins over | **not met** |
 | throughput | 600 Msymbol/s | 4 symbols a cycle, 600.06 Msymbol/s | met |
 | ADC pins to soft output | 12 cycles | 8 cycles | met |
-| stopped rx_clk flagged | 200 ns | 139 ns (sign-off's bench), 140.0 ns (campaign, RTL and netlist) | met |
-| running again after rx_clk returns | 32 cycles (30 aimed at) | 25 worst in the bench, 26 in the campaign (RTL and netlist), 28 counted worst case (31 with metastable edges) | met |
-| no write or report lost | none | none in the bench or in the campaign (220 runs at each period, and on the final netlist at 6.666 ns) | met; one campaign run fails on the testbench's own race, see below |
-| idle power, standard cells | 15% of full load | 6.01% | met |
-| static IR drop per rail | 2.5% | 0.255% (3.06 mV), worst rail | met |
-| starting utilization | within a point of 53% | 52.37%, 2049.12 x 1462.86 um die (release 1.2's outline) | met |
-| antennas, stricter reading of the deck | ratio 200 | no gate marked, no ECO | met |
-| mutants, sign-off's draw | 85% all, 70% control | 86.7% and 90% at both periods | met |
+| stopped rx_clk flagged | 200 ns | 139 ns (sign-off's bench), 140.0 ns (campaign, both grades) | met |
+| running again after rx_clk returns | 32 cycles (30 aimed at) | 19 in sign-off's bench, 26 worst in the campaign at both grades | met |
+| no write or report lost | none | none in the bench or in the campaign (220 of 220 runs at each grade) | met |
+| idle power, standard cells | 15% of full load | 6.54% | met |
+| static IR drop per rail | 2.5% | 0.226% (2.71 mV), worst rail | met |
+| starting utilization | within a point of 53% | 52.85%, 2049.12 x 1462.86 um die | met |
+| mutants, sign-off's draw | 85% all, 70% control | 27 of 30 and 19 of 20 at 6.666 ns, 26 of 30 and 19 of 20 at 7.272 ns | met |
 | DRC, LVS | no marker | 0 markers (main rules), LVS clean | met |
-| scan chains | 8, by domain | 8 chains, 5,247 flip-flops shift intact | met |
-| size | about 33,000 cells | 40,160 logic cells at K = 6 (plan corrected to about 42,000), 754 spare cells | over |
+| scan chains | 8, by domain | 8 chains, 5,435 flip-flops shift intact | met |
+| size | about 33,000 cells | 40,160 logic cells at K = 6 in release 2.0 (plan corrected to about 42,000), not recounted; 79,267 instances after synthesis with buffers and ties | over |
 
-Open and not run (the first two are the project's own rows in
-signoff/pending):
+Open and not run:
 
-- The campaign at 6.666 ns fails one of 220 runs (reset_ring, seed 9) on
-  the RTL and on the final netlist. The testbench checks that the outputs
-  are 0 in the same time step in which it drives por_n low, and reads
-  dec_soft_valid before the reset reaches it. The locked testbench cannot
-  be changed, so the run stays counted as failed. Nothing was lost in it.
-- Two survivors of sign-off's control draw are not caught by the locked
-  testbench: the ring reset synchronizer's first stage without a reset (a
-  request frame on the second ring_clk edge after the release would show
-  it) and the sys acknowledge toggle without a reset (no port-level case is
-  known). The bars are met without them.
-- Mutant 5 of the draw, caught at 7.272 ns since +test=extremes runs at
-  seed 11 instead of seed 8, was answered by choosing among the locked
-  testbench's seeds, because the testbench cannot take a new case and
-  sign-off allows 12 runs.
-- Setup at slow has 15 ps of margin. Hold at fast is +0.0793 ns, the same
-  as release 1.2's +0.079 ns to the picosecond. The ECO left every hold
-  slack at 0.1 ns or more on its own extraction, which reads this path
-  at least 21 ps higher than sign-off's.
-- The tree stage's own skew report reads the placement estimate (0.544 ns);
-  the global route stage reads 0.393 ns and sign-off's extraction 0.442 ns,
-  over 4,781 sinks.
-- A Metal2 keep-out over the spare outputs stalled the router and was taken
-  out, so wires may cover spare outputs as in release 1.1.
-- The post-route ECO added one antenna diode on an rx trunk net and resized
-  one sys_clk sink; no tree cell was added, moved, resized or removed.
+- The clock-pin slew at the typical corner (above). A fix has to change
+  four tree leaves on the routed database, and the rx skew has 47 ps left
+  below its limit, so it was not tried in this run.
+- The crossings check was failed by sign-off's full run, and passes only
+  with the entry added after it (runs/r21.rst, section 6).
+- `make views`, `make check-views` and `make signoff` as a whole were not
+  run on release 2.1, and the campaign was not run on its final netlist. The integration notes' figures marked g600 are
+  release 2.0's.
+- A survivor of sign-off's control draw, u_regs.sys_ack_toggle never reset,
+  has no port-level case: its false acknowledge lasts one ring_clk cycle, on
+  the fourth and fifth edges after the ring reset release, before any
+  request can wait for it. Survivors 9, 10 and 22 of the other draw are not
+  visible at the ports either (runs/r21.rst, section 5).
+- A second stop after a return of three rx_clk edges or fewer may keep
+  pnt_rx_lost set with no count of its own, since the monitor need not have
+  seen rx_clk run. The clear after the return serves both stops, and
+  interface section 6.2 states the rule.
 - The kit's extra DRC rules were not run: sign-off leaves them out above
   10,000 cells.
 
@@ -138,14 +138,12 @@ It runs `signoff run signoff/qtr_g600.toml --only lock,design,bench,coverage,mut
 lock,design,bench`), the mutants of the loss flag logic, the model's tests,
 the four-state reset simulation, the flow through placement, the floorplan
 check and `signoff run --early` on the placed database, and ends with a line
-`N passed, N failed`. A dry run in a clean clone with an empty HOME at commit
-000d87f (the same CI inputs as later commits, which change only documents and
-run records) gave 10 passed, 0 failed in about 41 minutes. Other targets:
+`N passed, N failed`. A dry run in a clean clone of commit 12a1d9f with an empty HOME (later commits change documents, run records, sign-off configuration and signoff/pending only) gave 10 passed, 0 failed in about 60 minutes on a busy machine. Other targets:
 
 | Target | Builds |
 | --- | --- |
 | `make place`, `cts`, `grt`, `route`, `final`, `gds` | the flow to that stage, in `build/flow` (`VARIANT=name` keeps results apart) |
-| `make eco` | the release database: hold, slew and capacitance repair on the routed database of `ECO_FROM` (base), into the variant `release` (`ECO_VARIANT`) |
+| `make eco` | the release database from the routed database of `ECO_FROM` (base), into the variant `release` (`ECO_VARIANT`): the rebuffer chains taken out, then setup sizing, hold, slew and capacitance repair and SRAM output buffers |
 | `make views` | GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF and both grades' SDC in `build/views/release`, from sign-off's extraction |
 | `make check-views` | scripts/check_views.py: the views agree with each other and with sign-off's port slack |
 | `make check-spares` | the floorplan check on the release database, with the spare cells counted by region |
