@@ -109,10 +109,10 @@ model-test:
 # ---------------------------------------------------------------------------
 # Hold and electrical ECO on the routed database of ECO_FROM, into ECO_VARIANT
 # ---------------------------------------------------------------------------
-# The tree is final after the clock tree stage. The ECO takes out the rebuffer
-# chains, then sizes for setup and repairs hold, slew and capacitance on
-# sign-off's extraction, routes only the nets that it changes, and leaves
-# every clock net as it is.
+# The tree is built in the clock tree stage. The ECO takes out the rebuffer
+# chains, then splits the few clock leaves whose far sinks miss the slew
+# limit, sizes for setup and repairs hold, slew and capacitance on sign-off's
+# extraction, and routes only the nets that it changes.
 ECO_FROM    ?= base
 ECO_VARIANT ?= release
 ECO_DIR     := $(WORK)/results/ihp-sg13g2/qtr/$(ECO_VARIANT)

@@ -5,8 +5,8 @@
 # Run by ORFS in the ECO variant on the routed database without its rebuffer
 # chains (flow/eco_chains.tcl) and sign-off's extraction of it
 # (flow/eco_extract.tcl). Setup is repaired by sizing only, then hold, slew and
-# capacitance. The clock trees are final after their own stage, so no clock
-# net is buffered, resized or routed again here.
+# capacitance. The clock trees are final after their own stage, except for
+# the leaves split below for slew.
 source $::env(QTR_ROOT)/flow/eco_load.tcl
 eco_load $::env(QTR_ECO_DB) $::env(RESULTS_DIR)/6_0_eco_nominal.spef
 report_worst_slack -max
@@ -87,6 +87,47 @@ foreach pin [get_pins -hierarchical */B_DOUT*] {
   incr sram_buffers
 }
 puts "eco: $sram_buffers SRAM outputs buffered"
+
+# Clock leaves
+# The tree stage clusters a few sinks on leaves that span up to 550 um, and
+# their clock pins then miss the 150 ps slew limit at the typical corner. A
+# register whose clock pin reads over 170 ps at slow (about 140 ps at
+# typical) moves to a new leaf buffer at the centre of such sinks, fed from
+# the old leaf net. Those sinks arrive about 0.1 ns after their leaf's near
+# ones, and the buffer keeps them below the domain's latest arrival.
+set far_sinks {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] isBlock] || [string match *gcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set slew 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set slew [expr {max($slew, [$vertex slew $edge max])}]
+    }
+  }
+  if {$slew > 170e-12} {
+    dict lappend far_sinks [$pin net] $pin
+  }
+}
+set leaf_buffers 0
+dict for {leaf pins} $far_sinks {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set micron [$block getDbUnitsPerMicron]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $micron}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $micron}]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $leaf -load_pins $pins -location [list $x $y] \
+    -buffer_name clk_leaf$leaf_buffers -net_name clk_leaf_net$leaf_buffers
+  incr leaf_buffers
+}
+puts "eco: $leaf_buffers clock leaves split for [llength [concat {*}[dict values $far_sinks]]] sinks"
 
 # The margins cover only the nets that are routed again after the repair. Hold
 # keeps the flow's reserve against the fast corner.
