@@ -104,9 +104,9 @@ ECO buffers every SRAM output net above 57.6 fF at the pin.
 
 The final ECO (``make eco``) runs eco_chains.tcl (21 chains, 286 cells
 removed, 21 nets routed again), the extraction, and eco_repair.tcl (4
-rebuffers removed, 4 SRAM outputs buffered, 21 cells resized and 6 buffers
-for slew and capacitance, 39 hold buffers, 153 nets routed again). The
-clock nets are not touched.
+rebuffers removed, 4 SRAM outputs buffered, 3 clock leaves split for 4
+sinks (section 4), 21 cells resized and 6 buffers for slew and
+capacitance, hold buffers, 163 nets routed again).
 
 4 Clock tree
 ============
@@ -131,6 +131,16 @@ builder put them on leaves whose sinks lie up to 550 um apart
 (clknet_5_2__leaf_rx_clk_regs drives three shadow registers near its
 buffer and these two 470 um away). The leaves are in the tree stage's own
 database (4_cts.odb), and no later stage moved them.
+
+The far sinks arrive about 0.1 ns after their leaf's near ones (2.578 ns
+for shadow[3] at slow, against 2.476 ns for shadow[26] and the domain's
+latest of 2.698 ns), so a buffer in front of them stays inside the
+domain's spread. The ECO therefore splits each leaf with a register clock
+pin above 170 ps at slow (about 140 ps at typical): an sg13g2_buf_8 at the
+centre of those sinks, fed from the old leaf net, drives them. It split
+three leaves for the four sinks, in the ECO variant r21ck first and then in
+release, and sign-off's clocks check passed on it with setup +0.047 ns and
+hold +0.099 ns.
 
 5 Sign-off
 ==========
@@ -182,8 +192,18 @@ the flow's inputs did not change after it) and ``make eco`` at commit
 flow stages, built the same base and release databases: 1_2_yosys.v and
 the 6_final.odb, 6_final.v and 6_final.def of both variants are
 byte-identical, and the release GDS differs in its date stamps. The sign-off
-runs, ``make check-spares``, ``scripts/measure.sh release`` and the
-campaigns ran in the working checkout on that database.
+runs of section 5, ``make check-spares``, ``scripts/measure.sh release``
+and the campaigns ran in the working checkout on that database.
+
+The leaf split was then added to eco_repair.tcl. ``make eco
+ECO_VARIANT=r21ck`` built it first, and ``signoff run
+signoff/qtr_g600.toml -D variant=r21ck --record`` gave SIGNOFF PASS, 29
+passed, with setup +0.047 ns, hold +0.099 ns, power 179.1 mW, IR drop
+0.220% and mutants 27 of 30 and 19 of 20 (release_run.txt). ``make eco``
+at the commit of the split rebuilt the variant release, whose 6_final.odb,
+6_final.v and 6_final.def equal r21ck's byte for byte.
+``scripts/measure.sh r21ck`` passed with the same clock figures as above
+except sys_clk at slow, 0.325 ns.
 
 ``make antenna-strict`` marked no gate. ``make views``, ``make
 check-views``, the campaign on the final netlist and ``make signoff`` as one run were not run

@@ -33,17 +33,17 @@ qtr_g600,bench_restart_cycles,19
 qtr_g600,bench_rx_lost_clear_ns,98
 qtr_g600,bench_rx_lost_flag_ns,139
 qtr_g600,bench_symbols_per_cycle,4
-qtr_g600,cell_area_um2,918117
+qtr_g600,cell_area_um2,918221
 qtr_g600,core_area_um2,2.92207e+06
 qtr_g600,die_area_um2,2.99758e+06
 qtr_g600,excepted_endpoints,760
 qtr_g600,exceptions,31
-qtr_g600,hold_slack_ns,0.099926
+qtr_g600,hold_slack_ns,0.098694
 qtr_g600,max_delays_ns,31.998
 qtr_g600,period_ns,6.666
-qtr_g600,power_mw,179.131
-qtr_g600,setup_slack_ns,0.045107
+qtr_g600,power_mw,179.112
+qtr_g600,setup_slack_ns,0.046649
 qtr_g600,synth_cells,79257
 qtr_g600,throughput_msym_s,600.06
 qtr_g600,timed_endpoints,23755
-qtr_g600,wire_length_um,2.53568e+06
+qtr_g600,wire_length_um,2.53462e+06

@@ -28,33 +28,24 @@ for each defect, and each fails on release 2.0's RTL. The ECO after routing
 now also takes out the rebuffer chains that repair_timing left, and
 buffers SRAM outputs near their limit.
 
-**Release 2.1 is not signed off.** The release database (variant release,
-commit 12a1d9f) was built in the working checkout from an empty build
-folder. A clean checkout of 12a1d9f built the same 6_final.odb, 6_final.v
-and 6_final.def byte for byte. Sign-off on it (`signoff run
-signoff/qtr_g600.toml -D variant=release --record` and the same for
-signoff/qtr.toml) gave these results:
+Release 2.1 is signed off at the 600 Mbaud grade on a database built by
+`make eco` at commit 596e6c8: `signoff run signoff/qtr_g600.toml -D
+variant=release` gives **SIGNOFF PASS**, 29 passed, setup +0.047 ns at
+slow and hold +0.099 ns at fast. The run at the 550 Mbaud grade (signoff/qtr.toml) is recorded in runs/r21.rst, section 6. The database was first built as the
+ECO variant r21ck and judged there, and `make eco` then rebuilt the variant
+release byte for byte (6_final.odb, 6_final.v and 6_final.def). The flow's
+base database was also rebuilt byte for byte in a clean checkout. The own
+measurements on it passed (`scripts/measure.sh`, 8 passed, 0 failed), as
+did `make check-spares`, `make antenna-strict` and the campaign at both
+grades on the RTL (220 of 220 runs each). `make views`, `make check-views`
+and `make signoff` as one run in a clean checkout were not run for release
+2.1 (runs/r21.rst, section 6).
 
-- Setup +0.045 ns at slow and hold +0.100 ns at fast at the 600 Mbaud
-  grade, electrical clean, and every check of function, layout and power
-  passed, except the two below.
-- clocks failed: four clock pins are over the 150 ps slew limit at the
-  typical corner, worst 214.9 ps at u_clkrst.shadow[3]. Their tree leaves
-  span up to 550 um. The tree stage built them, and no later stage touched
-  them. This is open in signoff/pending.
-- crossings failed: synthesis keeps one register for the top bit of the
-  report read pointer and of its Gray copy, so the crossing starts at
-  u_report.read_pointer[5], which no [[crossing]] entry named. Both
-  configurations now name it, and `signoff run --only crossings` on the
-  same database was run after the commit (section 6 of runs/r21.rst).
-
-The rest of the release steps passed on this database: `make
-check-spares` (80 passed), `scripts/measure.sh release` (8 passed, 0
-failed), `make antenna-strict` (no gate marked) and the campaign at both
-grades on the RTL (220 of 220 runs each). `make views` and `make
-check-views` were not rerun for release 2.1. At the 550 Mbaud grade
-sign-off failed the same two checks and passed the rest, with setup
-+0.633 ns.
+The first ECO of this run left four clock pins over the 150 ps slew limit
+at the typical corner, on tree leaves that span up to 550 um. The ECO now
+splits such leaves, and the worst clock-pin slew is 90.8 ps. The crossing
+of the report read pointer's top bit, which synthesis keeps in one register
+with its Gray copy, is listed in both configurations.
 
 ## Releases
 
@@ -67,7 +58,7 @@ commit with an empty build folder, as listed below.
 | 1.1 | 6344e51 | `make signoff` | release 1.0, then ECO 1.1 (diodes, buffers, spares), variant r11 |
 | 1.2 | 2bd0c89 | `make signoff` | releases 1.0 and 1.1, then the metal-only ECO 1.2, variant r12 |
 | 2.0 | d33be4e | `make signoff` | the flow at 6.666 ns, its hold and electrical ECO (variant release), and sign-off of both grades |
-| 2.1 | 12a1d9f | `make eco` | the mended RTL through the flow and the extended ECO (variant release); not signed off |
+| 2.1 | 596e6c8 | `make eco`, then sign-off | the mended RTL through the flow and the extended ECO (variant release) |
 
 Their records stay in runs/ (release.rst, r11.rst, r12.rst, g600.rst,
 r21.rst). Release 2.0's ECO is the first pass of release 2.1's: its scripts
@@ -84,33 +75,30 @@ figures are the testbench's in sign-off and the campaign's on the RTL
 
 | Target | Limit | Release 2.1 | |
 | --- | --- | --- | --- |
-| rx_clk setup, slow, OCV, func, 6.666 ns | slack >= 0 | +0.045 ns (release 2.0: +0.015 ns) | met |
+| rx_clk setup, slow, OCV, func, 6.666 ns | slack >= 0 | +0.047 ns (release 2.0: +0.015 ns) | met |
 | the same at 7.272 ns (550 Mbaud limits) | slack >= 0 | +0.633 ns | met |
-| hold, every corner, both modes | slack >= 0 | +0.100 ns at fast (release 2.0: +0.079 ns) | met |
+| hold, every corner, both modes | slack >= 0 | +0.099 ns at fast (release 2.0: +0.079 ns) | met |
 | rx_clk skew over flip-flop and SRAM pins | 0.5 ns | 0.453 ns slow, 0.350 ns typical, 0.283 ns fast, 4,789 sinks (release 2.0: 0.442 ns) | met |
-| sys_clk and ring_clk skew | 0.8 ns | 0.370 ns (642 sinks), 0.191 ns (95 sinks), slow | met |
+| sys_clk and ring_clk skew | 0.8 ns | 0.325 ns (642 sinks), 0.191 ns (95 sinks), slow | met |
 | insertion, every domain | 3.0 ns | 2.70, 1.47 and 0.70 ns at slow | met |
-| clock-pin slew | 150 ps | 214.9 ps worst at typical, 4 of 5,486 pins over | **not met** |
+| clock-pin slew | 150 ps | 90.8 ps worst (214.9 ps before the leaves were split) | met |
 | throughput | 600 Msymbol/s | 4 symbols a cycle, 600.06 Msymbol/s | met |
 | ADC pins to soft output | 12 cycles | 8 cycles | met |
 | stopped rx_clk flagged | 200 ns | 139 ns (sign-off's bench), 140.0 ns (campaign, both grades) | met |
 | running again after rx_clk returns | 32 cycles (30 aimed at) | 19 in sign-off's bench, 26 worst in the campaign at both grades | met |
 | no write or report lost | none | none in the bench or in the campaign (220 of 220 runs at each grade) | met |
 | idle power, standard cells | 15% of full load | 6.54% | met |
-| static IR drop per rail | 2.5% | 0.226% (2.71 mV), worst rail | met |
+| static IR drop per rail | 2.5% | 0.220% (2.63 mV), worst rail | met |
 | starting utilization | within a point of 53% | 52.85%, 2049.12 x 1462.86 um die | met |
 | mutants, sign-off's draw | 85% all, 70% control | 27 of 30 and 19 of 20 at 6.666 ns, 26 of 30 and 19 of 20 at 7.272 ns | met |
 | DRC, LVS | no marker | 0 markers (main rules), LVS clean | met |
 | scan chains | 8, by domain | 8 chains, 5,435 flip-flops shift intact | met |
 | size | about 33,000 cells | 40,160 logic cells at K = 6 in release 2.0 (plan corrected to about 42,000), not recounted; 79,267 instances after synthesis with buffers and ties | over |
 
-Open and not run:
+Open and not run (signoff/pending holds no row):
 
-- The clock-pin slew at the typical corner (above). A fix has to change
-  four tree leaves on the routed database, and the rx skew has 47 ps left
-  below its limit, so it was not tried in this run.
-- The crossings check was failed by sign-off's full run, and passes only
-  with the entry added after it (runs/r21.rst, section 6).
+- The rx skew is 0.453 ns at slow, 47 ps below its limit (release 2.0:
+  0.442 ns), and idle power rose from 6.01% to 6.54% of full load.
 - `make views`, `make check-views` and `make signoff` as a whole were not
   run on release 2.1, and the campaign was not run on its final netlist. The integration notes' figures marked g600 are
   release 2.0's.
