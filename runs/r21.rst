@@ -199,7 +199,9 @@ The leaf split was then added to eco_repair.tcl. ``make eco
 ECO_VARIANT=r21ck`` built it first, and ``signoff run
 signoff/qtr_g600.toml -D variant=r21ck --record`` gave SIGNOFF PASS, 29
 passed, with setup +0.047 ns, hold +0.099 ns, power 179.1 mW, IR drop
-0.220% and mutants 27 of 30 and 19 of 20 (release_run.txt). ``make eco``
+0.220% and mutants 27 of 30 and 19 of 20 (release_run.txt). The same run
+of signoff/qtr.toml gave SIGNOFF PASS, 29 passed, with setup +0.634 ns and
+mutants 26 of 30 and 19 of 20. ``make eco``
 at the commit of the split rebuilt the variant release, whose 6_final.odb,
 6_final.v and 6_final.def equal r21ck's byte for byte.
 ``scripts/measure.sh r21ck`` passed with the same clock figures as above

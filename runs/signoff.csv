@@ -9,20 +9,20 @@ qtr,bench_restart_cycles,17
 qtr,bench_rx_lost_clear_ns,111
 qtr,bench_rx_lost_flag_ns,131
 qtr,bench_symbols_per_cycle,4
-qtr,cell_area_um2,918117
+qtr,cell_area_um2,918221
 qtr,core_area_um2,2.92207e+06
 qtr,die_area_um2,2.99758e+06
 qtr,excepted_endpoints,760
 qtr,exceptions,31
-qtr,hold_slack_ns,0.099926
+qtr,hold_slack_ns,0.098694
 qtr,max_delays_ns,33.089
 qtr,period_ns,7.272
-qtr,power_mw,164.362
-qtr,setup_slack_ns,0.632908
+qtr,power_mw,164.346
+qtr,setup_slack_ns,0.63445
 qtr,synth_cells,79257
 qtr,throughput_msym_s,550.055
 qtr,timed_endpoints,23755
-qtr,wire_length_um,2.53568e+06
+qtr,wire_length_um,2.53462e+06
 qtr_g600,bench_cycles,13360
 qtr_g600,bench_full_end_ns,75366
 qtr_g600,bench_full_start_ns,15372

@@ -31,7 +31,7 @@ buffers SRAM outputs near their limit.
 Release 2.1 is signed off at the 600 Mbaud grade on a database built by
 `make eco` at commit 596e6c8: `signoff run signoff/qtr_g600.toml -D
 variant=release` gives **SIGNOFF PASS**, 29 passed, setup +0.047 ns at
-slow and hold +0.099 ns at fast. The run at the 550 Mbaud grade (signoff/qtr.toml) is recorded in runs/r21.rst, section 6. The database was first built as the
+slow and hold +0.099 ns at fast. At the 550 Mbaud grade, `signoff run signoff/qtr.toml -D variant=release` gives **SIGNOFF PASS**, 29 passed, setup +0.634 ns. The database was first built as the
 ECO variant r21ck and judged there, and `make eco` then rebuilt the variant
 release byte for byte (6_final.odb, 6_final.v and 6_final.def). The flow's
 base database was also rebuilt byte for byte in a clean checkout. The own
@@ -76,7 +76,7 @@ figures are the testbench's in sign-off and the campaign's on the RTL
 | Target | Limit | Release 2.1 | |
 | --- | --- | --- | --- |
 | rx_clk setup, slow, OCV, func, 6.666 ns | slack >= 0 | +0.047 ns (release 2.0: +0.015 ns) | met |
-| the same at 7.272 ns (550 Mbaud limits) | slack >= 0 | +0.633 ns | met |
+| the same at 7.272 ns (550 Mbaud limits) | slack >= 0 | +0.634 ns | met |
 | hold, every corner, both modes | slack >= 0 | +0.099 ns at fast (release 2.0: +0.079 ns) | met |
 | rx_clk skew over flip-flop and SRAM pins | 0.5 ns | 0.453 ns slow, 0.350 ns typical, 0.283 ns fast, 4,789 sinks (release 2.0: 0.442 ns) | met |
 | sys_clk and ring_clk skew | 0.8 ns | 0.325 ns (642 sinks), 0.191 ns (95 sinks), slow | met |
