@@ -38,6 +38,7 @@ x7_p2    (5)       route      not measured      not measured     0.396 ns       
 base     (7)       route      not measured      not measured     not measured    0           946, not run  not measured
 release  (8)       ECO, GDS   see (8)           see (8)          0.419 ns        0           0, 0          see (8)
 g600     (9)       ECO, GDS   +0.015            +0.079           0.442 ns        0           0, 0          896,301, 58.3%
+r21      (10)      ECO, GDS   +0.047            +0.099           0.453 ns        0           0, 0          918,221, 59.1%
 =======  ========  =========  ================  ===============  ==============  ==========  ============  ======================
 
 (1) run6 is run5 with the dummy loads moved beside their drivers, the change
@@ -102,3 +103,8 @@ correlation.rst compares the flow's parasitics with sign-off's extraction, and
 campaign.rst records the stop and restart campaign and the mutants it
 answers. runs/signoff.csv holds the figures of the recorded sign-off runs of
 release (rows qtr), r11 (rows qtr_r11) and r12 (rows qtr_r12).
+
+(10) Release 2.1 (runs/r21.rst): the mended RTL through the flow at commit
+d666743 and ``make eco`` at commit 596e6c8, which splits three clock
+leaves. The figures are those of the ECO variant r21ck, which the release
+variant equals byte for byte.

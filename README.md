@@ -28,16 +28,18 @@ for each defect, and each fails on release 2.0's RTL. The ECO after routing
 now also takes out the rebuffer chains that repair_timing left, and
 buffers SRAM outputs near their limit.
 
-Release 2.1 is signed off at the 600 Mbaud grade on a database built by
-`make eco` at commit 596e6c8: `signoff run signoff/qtr_g600.toml -D
-variant=release` gives **SIGNOFF PASS**, 29 passed, setup +0.047 ns at
-slow and hold +0.099 ns at fast. At the 550 Mbaud grade, `signoff run signoff/qtr.toml -D variant=release` gives **SIGNOFF PASS**, 29 passed, setup +0.634 ns. The database was first built as the
-ECO variant r21ck and judged there, and `make eco` then rebuilt the variant
-release byte for byte (6_final.odb, 6_final.v and 6_final.def). The flow's
-base database was also rebuilt byte for byte in a clean checkout. The own
-measurements on it passed (`scripts/measure.sh`, 8 passed, 0 failed), as
-did `make check-spares`, `make antenna-strict` and the campaign at both
-grades on the RTL (220 of 220 runs each). `make views`, `make check-views`
+Release 2.1 is signed off at both grades on a database built by `make eco`
+at commit 596e6c8. It was built first as the ECO variant r21ck and judged
+there, and `make eco` then rebuilt the variant release byte for byte
+(6_final.odb, 6_final.v and 6_final.def). `signoff run
+signoff/qtr_g600.toml -D variant=r21ck` gives **SIGNOFF PASS**, 29
+passed, setup +0.047 ns at slow and hold +0.099 ns at fast, and `signoff
+run signoff/qtr.toml -D variant=r21ck` gives **SIGNOFF PASS**, 29 passed,
+setup +0.634 ns. The flow's base database was rebuilt byte for byte in a
+clean checkout. `scripts/measure.sh r21ck` and `make antenna-strict` on the
+release GDS passed on this database, and the campaign passed 220 of 220
+runs at each grade on the RTL. `make check-spares` passed on the database
+before the leaf split. `make views`, `make check-views`
 and `make signoff` as one run in a clean checkout were not run for release
 2.1 (runs/r21.rst, section 6).
 
