@@ -38,8 +38,8 @@ run signoff/qtr.toml -D variant=r21ck` gives **SIGNOFF PASS**, 29 passed,
 setup +0.634 ns. The flow's base database was rebuilt byte for byte in a
 clean checkout. `scripts/measure.sh r21ck` and `make antenna-strict` on the
 release GDS passed on this database, and the campaign passed 220 of 220
-runs at each grade on the RTL. `make check-spares` passed on the database
-before the leaf split. `make views`, `make check-views`
+runs at each grade on the RTL. `make check-spares` passed (80 passed) on
+the release database. `make views`, `make check-views`
 and `make signoff` as one run in a clean checkout were not run for release
 2.1 (runs/r21.rst, section 6).
 
@@ -128,7 +128,7 @@ It runs `signoff run signoff/qtr_g600.toml --only lock,design,bench,coverage,mut
 lock,design,bench`), the mutants of the loss flag logic, the model's tests,
 the four-state reset simulation, the flow through placement, the floorplan
 check and `signoff run --early` on the placed database, and ends with a line
-`N passed, N failed`. A dry run in a clean clone of commit 12a1d9f with an empty HOME (later commits change documents, run records, sign-off configuration and signoff/pending only) gave 10 passed, 0 failed in about 60 minutes on a busy machine. Other targets:
+`N passed, N failed`. A dry run in a clean clone of commit 12a1d9f with an empty HOME (later commits change documents, run records, the sign-off configurations, signoff/pending and the ECO script, which CI does not run) gave 10 passed, 0 failed in about 60 minutes on a busy machine. Other targets:
 
 | Target | Builds |
 | --- | --- |
