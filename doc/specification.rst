@@ -554,8 +554,9 @@ setup and hold checks on their enables. Spare flip-flops, whose clocks are
 tied low, are no sinks either. Leaves are clustered at 8 sinks or fewer,
 the fanout limit of the kit's Liberty.
 
-The tree is finished in the clock tree stage, and no later stage changes
-it. The tree builder balances the gated branches from its own latency
+The tree is built in the clock tree stage. After routing, the ECO changes
+it in one way only: a leaf whose far sinks miss the clock-pin slew limit is
+split by a buffer at those sinks. The tree builder balances the gated branches from its own latency
 estimate and leaves the rx arrivals spread over 0.6 to 1.0 ns, because the
 combiner's registers lie all over the die behind one gate. The stage
 therefore removes the chain buffers above the latest sink until none is

@@ -99,6 +99,10 @@ figures are the testbench's in sign-off and the campaign's on the RTL
 
 Open and not run (signoff/pending holds no row):
 
+- The tree is no longer untouched after its stage: the ECO splits three
+  leaves of the routed database (four sinks), because the tree stage left
+  them over the clock-pin slew limit. The rx skew and insertion are the
+  same as before the split.
 - The rx skew is 0.453 ns at slow, 47 ps below its limit (release 2.0:
   0.442 ns), and idle power rose from 6.01% to 6.54% of full load.
 - `make views`, `make check-views` and `make signoff` as a whole were not
