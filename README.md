@@ -89,7 +89,7 @@ figures are the testbench's in sign-off and the campaign's on the RTL
 | stopped rx_clk flagged | 200 ns | 139 ns (sign-off's bench), 140.0 ns (campaign, both grades) | met |
 | running again after rx_clk returns | 32 cycles (30 aimed at) | 19 in sign-off's bench, 26 worst in the campaign at both grades | met |
 | no write or report lost | none | none in the bench or in the campaign (220 of 220 runs at each grade) | met |
-| idle power, standard cells | 15% of full load | 6.54% | met |
+| idle power, standard cells | 15% of full load | 6.53% | met |
 | static IR drop per rail | 2.5% | 0.220% (2.63 mV), worst rail | met |
 | starting utilization | within a point of 53% | 52.85%, 2049.12 x 1462.86 um die | met |
 | mutants, sign-off's draw | 85% all, 70% control | 27 of 30 and 19 of 20 at 6.666 ns, 26 of 30 and 19 of 20 at 7.272 ns | met |
@@ -104,7 +104,7 @@ Open and not run (signoff/pending holds no row):
   them over the clock-pin slew limit. The rx skew and insertion are the
   same as before the split.
 - The rx skew is 0.453 ns at slow, 47 ps below its limit (release 2.0:
-  0.442 ns), and idle power rose from 6.01% to 6.54% of full load.
+  0.442 ns), and idle power rose from 6.01% to 6.53% of full load.
 - `make views`, `make check-views` and `make signoff` as a whole were not
   run on release 2.1, and the campaign was not run on its final netlist. The integration notes' figures marked g600 are
   release 2.0's.
