@@ -458,8 +458,9 @@ module qtr_tb;
     return -1.0e9;
   endfunction
 
-  // One line per stop: the scenario, the flag time and the cycles from the return to the start of
-  // the run of valid soft words that lasts to the end of the window, or why the restart was not timed
+  // One line per stop: the scenario, the flag time and the restart, or why the restart was not timed.
+  // The restart counts rx_clk edges from 1 at the first edge after the return to the edge that samples
+  // the first valid soft word of the run that lasts to the end of the window (interface 6.3)
   localparam int STOP_WINDOW = 48;
 
   task automatic stop_check(realtime last_rise, realtime return_time, longint return_edge);
@@ -480,6 +481,7 @@ module qtr_tb;
     longint  next_start_edge;
     longint  fell;
     longint  back;
+    int      restart;
     label   = stop_start_label;
     epoch   = por_epoch;
     enabled = model.latest().enable;
@@ -544,12 +546,13 @@ module qtr_tb;
                        return_time));
       end else begin
         restarts_measured++;
-        restart_text = $sformatf("%0d", back - return_edge);
-        if (int'(back - return_edge) > worst_restart_cycles)
-          worst_restart_cycles = int'(back - return_edge);
-        if (back - return_edge > RESTART_LIMIT)
-          fail($sformatf("valid soft words again %0d cycles after the rx_clk return at %0.1f ns",
-                         back - return_edge, return_time));
+        restart      = int'(back - return_edge) + 1;
+        restart_text = $sformatf("%0d", restart);
+        if (restart > worst_restart_cycles)
+          worst_restart_cycles = restart;
+        if (restart > RESTART_LIMIT)
+          fail($sformatf("valid soft words again at cycle %0d after the rx_clk return at %0.1f ns",
+                         restart, return_time));
       end
     end
     $display("STOP scenario=%s length_ns=%0.1f flag_ns=%s restart_cycles=%s verdict=%s return_ns=%0.1f",

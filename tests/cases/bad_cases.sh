@@ -60,6 +60,8 @@ expect_fail campaign_flag "CAMPAIGN FAIL: flag 250.0 ns" \
   python3 -c 'import sys; sys.path.insert(0, "scripts"); import campaign; errors = campaign.read_run("traffic", sys.argv[1], None)["errors"]; sys.exit("CAMPAIGN FAIL: " + "; ".join(errors) if errors else 0)' "$out/campaign/late_flag.log"
 expect_fail campaign_restart "CAMPAIGN FAIL: running 40 cycles" \
   python3 -c 'import sys; sys.path.insert(0, "scripts"); import campaign; errors = campaign.read_run("traffic", sys.argv[1], None)["errors"]; sys.exit("CAMPAIGN FAIL: " + "; ".join(errors) if errors else 0)' "$out/campaign/late_restart.log"
+expect_fail campaign_restart_edge "CAMPAIGN FAIL: running 33 cycles" \
+  python3 -c 'import sys; sys.path.insert(0, "scripts"); import campaign; errors = campaign.read_run("traffic", sys.argv[1], None)["errors"]; sys.exit("CAMPAIGN FAIL: " + "; ".join(errors) if errors else 0)' "$out/campaign/edge_restart.log"
 expect_fail spares "FAIL  lane0 .*2 untied inputs, used outputs or cells not kept" \
   env QTR_SPARES=1 QTR_FLOORPLAN_DB="$out/bad_layout.odb" QTR_PLACED_DB="$out/bad_layout.odb" \
   openroad -no_init -exit scripts/check_floorplan.tcl
