@@ -174,7 +174,7 @@ check-views:
 	$${PYTHON_EXE:-python3} scripts/check_views.py $(or $(VIEWS_DIR),build/views/$(VIEWS_VARIANT)) \
 	  $(or $(SIGNOFF_DIR),build/signoff/qtr_g600-$(VIEWS_VARIANT))
 
-# The whole sign-off of release 2.0 from a clean checkout: the flow to GDS, the
+# The whole sign-off of the release from a clean checkout: the flow to GDS, the
 # hold and electrical ECO, sign-off under the 600 and the 550 Mbaud limits, the
 # views and their check, the spares, the stricter antenna deck and the own
 # measurements. Every step runs after a failure, and the target fails when any

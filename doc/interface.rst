@@ -273,12 +273,13 @@ the others. A controller that sees pnt_report_first while it holds part of
 a report discards that part, so it finds the next report after por_n or a
 reset of its own.
 
-While pnt_report_ready is held at 1, the port offers a beat on every second
-sys_clk cycle, so the reports that wait leave at one every eight cycles
-(160 ns). While rx_clk runs and no earlier report waits, a report's first
-beat is offered within 2 us of its interval's last edge, or of the last
-edge of the run that interrupts it. A report's place in the buffer is free
-again three rx_clk cycles after its last beat is taken.
+While pnt_report_ready is held at 1 and beats wait, the n-th waiting beat
+after the first is offered within 2n sys_clk cycles of it, so the reports
+that wait leave at one every eight cycles (160 ns). While rx_clk runs and
+no earlier report waits, a report's first beat is offered within 2 us of
+its interval's last edge, or of the last edge of the run that interrupts
+it. A report's place in the buffer is free again at the fourth rx_clk edge
+after its last beat is taken.
 
 6 Clear, clock stop, restart and idle
 =====================================
@@ -296,7 +297,7 @@ transfer (7.3) and idle entry (6.4).
 -----------------
 
 pnt_rx_lost is set from sys_clk within 200 ns of the last rx_clk edge
-(160 ns worst case). It is cleared within 140 ns of rx_clk's return, or of
+(160 ns worst case). It is cleared within 150 ns of rx_clk's return, or of
 its own rise when that comes later. A stop of less than 100 ns between
 rising edges of rx_clk may go unnoticed, and then causes no restart. Every
 longer stop is flagged. Because every word is sampled on an rx_clk edge,
