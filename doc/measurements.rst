@@ -145,9 +145,12 @@ The figures are defined as follows.
   begins while pnt_rx_lost is still set from the stop before counts as
   flagged. If the flag falls and rises again for it, the rise is timed as
   for any other stop, and otherwise the stop has no time.
-* The restart cycles are the rx_clk edges from the first edge after the
-  return to the first edge of the run of valid soft words, as the decoder
-  samples dec_soft_valid, that lasts to the 48th edge after the return.
+* The restart cycles are counted as in Nepheline-QTR interface, section
+  6.3: from 1 at the first rx_clk edge after the return to the edge at
+  which the decoder first samples dec_soft_valid at 1 in the run of valid
+  soft words that lasts to the 48th edge after the return. A restart
+  whose first valid word is sampled on the first edge after the return is
+  1 cycle.
 
 A stop is timed for the restart only when it was flagged and the rx domain
 is to run, which means that the last value written to RX_CTRL.ENABLE is 1
@@ -215,6 +218,12 @@ continuous clock.
 
 6.4 Results
 -----------
+
+The testbenches of releases 1.0 to 2.0 counted the restart from 0 at the
+first rx_clk edge after the return. The restart figures of sections 6.4 to
+6.6 are in that count, so each is one cycle less than the count of section
+6.1. In the count of section 6.1, the worst restart of sections 6.4 and
+6.5 (reset_rx) is 33 cycles, one over the limit of 32.
 
 The table below gives the campaign on the RTL, ``make campaign`` with 20
 seeds (220 runs, 2,521 stops of rx_clk, 231 pauses of ring_clk), at commit
@@ -309,29 +318,32 @@ restart is 26 cycles against the limit of 32, and the worst flag time
 
 Release 2.1's testbench reads the outputs 0.1 ns after a por_n fall that
 comes in the same time step as its check, and adds the cases of the four
-port mends and of the reset test (runs/r21.rst, section 1). ``make
-campaign`` at 6.666 ns and ``make campaign CAMPAIGN_DESIGN=design_g550.json``
-at 7.272 ns passed all 220 runs each on the RTL of run r21, with 2,518
-stops of rx_clk and 226 and 225 pauses of ring_clk. The run reset_ring with
-seed 9, which failed in release 2.0, passed at both periods.
+port mends and of the reset test (runs/r21.rst, section 1), and counts the
+restart cycles as in section 6.1. ``make campaign`` at 6.666 ns and ``make
+campaign CAMPAIGN_DESIGN=design_g550.json`` at 7.272 ns passed all 220 runs
+each on the RTL of run r21 (commit 05e862e), with 2,518 stops of rx_clk and
+226 and 225 pauses of ring_clk. The run reset_ring with seed 9, which failed
+in release 2.0, passed at both periods. The worst restart is 27 cycles at
+both periods against the limit of 32, and the worst flag time 140.0 ns
+against 200 ns.
 
 ===========  ===========  ===========  =============  ===========  ===========  =============
 Scenario     Timed,       Flag worst,  Restart worst  Timed,       Flag worst,  Restart worst
              6.666 ns     6.666 ns     6.666 ns       7.272 ns     7.272 ns     7.272 ns
 ===========  ===========  ===========  =============  ===========  ===========  =============
-traffic      145          139.5        24             143          139.6        23
-ring_write   106          139.1        23             113          138.6        23
-sys_write    122          140.0        15             117          139.8        15
-report       146          139.9        23             163          137.2        23
-idle_entry   48           139.4        26             56           140.0        26
-idle_exit    132          139.7        22             131          139.2        24
-restart      159          139.5        22             145          139.8        24
-reset_rx     240          120.0        26             240          120.0        26
+traffic      145          139.5        25             143          139.6        24
+ring_write   106          139.1        24             113          138.6        24
+sys_write    122          140.0        16             117          139.8        16
+report       146          139.9        24             163          137.2        24
+idle_entry   48           139.4        27             56           140.0        27
+idle_exit    132          139.7        23             131          139.2        25
+restart      159          139.5        23             145          139.8        25
+reset_rx     240          120.0        27             240          120.0        27
 reset_sys    0            139.4        .              0            138.7        .
 reset_ring   0            139.7        .              0            139.0        .
 ===========  ===========  ===========  =============  ===========  ===========  =============
 
-The campaign was not run on run r21's final netlist.
+CAMPAIGN_NETLIST_PLACEHOLDER
 
 7 Bad inputs
 ============

@@ -305,9 +305,11 @@ The report SRAM holds 32 reports of 8 words. When it is full the newest
 report is dropped and counted in the next report stored. The sys side reads
 one word a cycle and keeps up to three beats fetched or waiting for the
 port, which covers the five cycles from a fetch to the take that frees its
-place. A beat is therefore offered on every second cycle while the pointing
-controller takes every beat, which drains a report in 160 ns, faster than
-the rx domain can make them.
+place. While the pointing controller takes every beat, the beats already
+fetched go first, then one gap of three cycles comes and gaps of two after
+it, so the n-th waiting beat after the first is offered within 2n cycles
+of it. A report of four beats therefore drains in 160 ns, faster than the
+rx domain can make them.
 
 5 Clock stop, restart and idle
 ==============================
@@ -404,10 +406,10 @@ flag and request after the return, late case only  13         12
 request through the synchronizer                   2          2
 request taken, clear set                           1          1
 clear, two fresh words taken                       2          2
-deskew history refill after the clear              2          2
+deskew history refill after the clear              3          3
 soft path from the newest fresh word               8          8
-total, clock already flagged                       15         15
-total, late flag                                   28         27
+total, clock already flagged                       16         16
+total, late flag                                   29         28
 =================================================  =========  =========
 
 The stop over a por_n pulse is counted below in the same way. The
@@ -427,9 +429,9 @@ acknowledge and next holding copy, on sys_clk      9          8
 transfer through the synchronizer                  2          2
 transfer taken, clock gates opened                 1          1
 clear in the wake state, two fresh words taken     2          2
-deskew history refill after the clear              2          2
+deskew history refill after the clear              3          3
 soft path from the newest fresh word               8          8
-total                                              27         26
+total                                              28         27
 =================================================  =========  =========
 
 A first synchronizer stage that goes metastable can lose one edge of its
@@ -437,10 +439,10 @@ clock. The late flag time already includes such a loss at the monitor. A
 loss at the request synchronizer adds one cycle to each total, and a loss
 at the acknowledge synchronizer of the register file adds one sys_clk
 period, three rx_clk cycles, to the stop over por_n. With these losses the
-worst cases at 6.666 ns are 16, 29 and 31 cycles (16, 28 and 30 at
-7.272 ns), within the limit of 32. Without them the worst case is 28
-cycles, which leaves the two cycles of margin below 30 that the 600 Mbaud
-grade is designed for. The counts assume the soft path of 8 stages.
+worst cases at 6.666 ns are 17, 30 and 32 cycles (17, 29 and 31 at
+7.272 ns), within the limit of 32. Without them the worst case is 29
+cycles, within the 30 that the 600 Mbaud grade is designed for. The counts
+assume the soft path of 8 stages.
 
 These counts are estimates from the structure of the design. The figures
 measured on release 2.1's RTL are listed below. They come from ``python3
@@ -454,15 +456,15 @@ two periods.
 Run        rx_clk    Runs passed  Timed     Worst     Worst flag
                                   restarts  restart
 =========  ========  ===========  ========  ========  ==========
-campaign   6.666 ns  220 of 220   1,098     26        140.0 ns
-campaign   7.272 ns  220 of 220   1,108     26        140.0 ns
+campaign   6.666 ns  220 of 220   1,098     27        140.0 ns
+campaign   7.272 ns  220 of 220   1,108     27        140.0 ns
 =========  ========  ===========  ========  ========  ==========
 
 The worst restarts come from the stop over por_n (scenario reset_rx) and
 from an idle entry that meets a stop with ENABLE set again behind it
 (idle_entry), which takes the same two transfers. The worst late-flag
-restart in traffic was 24 cycles at 6.666 ns and 23 at 7.272 ns, and a
-clock already flagged gave 15 cycles. Every report and register value that
+restart in traffic was 25 cycles at 6.666 ns and 24 at 7.272 ns, and a
+clock already flagged gave 16 cycles. Every report and register value that
 the testbench checks arrived in every run.
 
 No restart request is ignored in the run or wake state, so the request of

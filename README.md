@@ -21,9 +21,9 @@ settings (runs/r21.rst). A frame for another node that arrives while a
 response is sent is now lost whole instead of glued onto the response. A
 transfer's DEC_LATENCY no longer judges the last edge of the run that its
 clear ends. A stop that begins before pnt_rx_lost has fallen gets a restart
-and a count of its own. The report port offers a beat every second sys_clk
-cycle instead of every sixth, so no report is dropped under repeated stops
-while the pointing controller takes every beat. The testbench has a case
+and a count of its own. With the pointing controller taking every beat,
+waiting reports now leave at one every eight sys_clk cycles instead of one
+every 24, so no report is dropped under repeated stops. The testbench has a case
 for each defect, and each fails on release 2.0's RTL. The ECO after routing
 now also takes out the rebuffer chains that repair_timing left, and
 buffers SRAM outputs near their limit.
