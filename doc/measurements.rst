@@ -367,6 +367,7 @@ check_views.py              a LEF without one port                          FAIL
 check_views.py              a slow arc 1 ns late                            FAIL  timing slow: 2 of 4 port checks
 campaign.py                 a stop flagged 250 ns after the last edge       CAMPAIGN FAIL: flag 250.0 ns
 campaign.py                 a block running 40 cycles after the return      CAMPAIGN FAIL: running 40 cycles
+campaign.py                 a restart at cycle 33, one over the limit       CAMPAIGN FAIL: running 33 cycles
 check_floorplan.tcl         a spare inverter on por_n, not kept, with       FAIL  lane0 ... 2 untied inputs, used
 (QTR_SPARES=1)              no other spare                                  outputs or cells not kept
 check_floorplan.tcl         that inverter named in QTR_SPARES_USED, with    FAIL  spare spare_lane0_0_inv_0 is named
