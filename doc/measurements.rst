@@ -343,7 +343,11 @@ reset_sys    0            139.4        .              0            138.7        
 reset_ring   0            139.7        .              0            139.0        .
 ===========  ===========  ===========  =============  ===========  ===========  =============
 
-CAMPAIGN_NETLIST_PLACEHOLDER
+The same campaigns on the final netlist of run r21 (6_final.v, SHA-256
+beginning d4f23b3f), run by ``scripts/campaign.py --seeds 20 --netlist
+FILE`` with each design description, passed 220 of 220 runs at each period
+and gave the RTL's figures in every column (runs/r21, campaign_netlist_600.txt
+and campaign_netlist_550.txt).
 
 7 Bad inputs
 ============
