@@ -5,7 +5,7 @@ qtr,bench_full_start_ns,16006
 qtr,bench_idle_end_ns,93403
 qtr,bench_idle_start_ns,85403
 qtr,bench_latency_cycles,8
-qtr,bench_restart_cycles,17
+qtr,bench_restart_cycles,18
 qtr,bench_rx_lost_clear_ns,111
 qtr,bench_rx_lost_flag_ns,131
 qtr,bench_symbols_per_cycle,4
@@ -29,7 +29,7 @@ qtr_g600,bench_full_start_ns,15372
 qtr_g600,bench_idle_end_ns,87306
 qtr_g600,bench_idle_start_ns,79306
 qtr_g600,bench_latency_cycles,8
-qtr_g600,bench_restart_cycles,19
+qtr_g600,bench_restart_cycles,20
 qtr_g600,bench_rx_lost_clear_ns,98
 qtr_g600,bench_rx_lost_flag_ns,139
 qtr_g600,bench_symbols_per_cycle,4
