@@ -18,21 +18,23 @@ behaviour are given in Nepheline-QTR interface, and the design in
 Nepheline-QTR specification. This document gives what the views do not
 carry.
 
-Release 2.0 is one die in two speed grades: the 600 Mbaud grade with
+Release 2.1 is one die in two speed grades: the 600 Mbaud grade with
 rx_clk at 150 MHz (6.666 ns) and the 550 Mbaud grade at 137.5 MHz
 (7.272 ns). The grade is told apart by the die's part number at chip
-level. The ID register reads 0x51540102 in both, as in release 1.2, since
-no register or field differs. Release 2.0 is a drop-in for releases 1.0 to
-1.2: the same outline (2049.12 x 1462.86 um), pin positions, macro rows
-and layers. It has release 1.2's register map, including STATUS.LOST_SEEN,
-and a shorter restart after an rx_clk stop (section 7).
+level. The ID register reads 0x51540102 in both, as in releases 1.2 and
+2.0, since no register or field differs. Release 2.1 is a drop-in for
+release 2.0 and for releases 1.0 to 1.2: the same outline (2049.12 x
+1462.86 um), pin positions, macro rows and layers. It has release 1.2's
+register map, including STATUS.LOST_SEEN, and release 2.0's shorter
+restart after an rx_clk stop (section 7).
 
-Figures marked g600 are from release 2.0's database (run g600): the flow's
-variant base, repaired by ``make eco`` into the variant release, judged by
-``signoff run signoff/qtr_g600.toml`` and by ``signoff run
-signoff/qtr.toml`` (the 550 Mbaud limits) and measured by
-``scripts/measure.sh release``. Timing figures are the 600 Mbaud grade's
-unless marked.
+Figures marked r21 are from release 2.1's run of record (run r21):
+``make signoff`` in a clean checkout of commit 778c9a1, which builds the
+flow's variant base, repairs it by ``make eco`` into the variant release,
+judges it by ``signoff run signoff/qtr_g600.toml`` and by ``signoff run
+signoff/qtr.toml`` (the 550 Mbaud limits), writes and checks the views and
+measures it by ``scripts/measure.sh release``. Timing figures are the
+600 Mbaud grade's unless marked.
 
 2 Views
 =======
@@ -110,7 +112,7 @@ tried on an earlier run (run eco1) and both fell outside. por_n is not
 compared, because it has no port budget but a bound of one rx_clk period
 that ignores clock latency.
 
-The check on the views of release 2.0, written by scripts/write_views.tcl
+The check on the views of release 2.1, written by scripts/write_views.tcl
 from sign-off's extraction and held to sign-off's timing at the 600 Mbaud
 grade, is summarized below. Every port check lay within its tolerance at
 every corner.
@@ -118,9 +120,9 @@ every corner.
 =======  ============  =============================  =======
 Corner   Port checks   Sign-off less view             Run
 =======  ============  =============================  =======
-slow     664           -0.349 to +0.025 ns            g600
-typical  664           -0.208 to +0.022 ns            g600
-fast     664           -0.132 to +0.024 ns            g600
+slow     663           -0.357 to +0.020 ns            r21
+typical  663           -0.215 to +0.026 ns            r21
+fast     663           -0.137 to +0.030 ns            r21
 =======  ============  =============================  =======
 
 The views were not held to sign-off's timing at the 550 Mbaud grade's
@@ -163,7 +165,7 @@ sys_clk              50 MHz     20 ns      terminal reference, north pin        
 ring_clk             25 MHz     40 ns      housekeeping controller, north pin          stopped between ring transactions
 ===================  =========  =========  ==========================================  ==========================================
 
-The insertion of each tree is given below in ns for release 2.0, as the
+The insertion of each tree is given below in ns for release 2.1, as the
 earliest and latest arrival of the rising edge. The view figures are the
 rising minimum and maximum clock tree paths of the Liberty view from the
 pin, without a driver. The measured figures are scripts/clock_report.tcl
@@ -180,15 +182,15 @@ arrivals under the 550 Mbaud limits.
 ==========  ========  ==============  ==============  ========  ========  ============  =======
 Clock       Corner    View            Measured        Skew      Sinks     Mean arrival  Run
 ==========  ========  ==============  ==============  ========  ========  ============  =======
-rx_clk      slow      1.927 to 2.364  2.233 to 2.676  0.442     4,781     2.309         g600
-rx_clk      typical   1.255 to 1.555  1.428 to 1.733  0.305     4,781     1.475         g600
-rx_clk      fast      0.863 to 1.113  0.964 to 1.214  0.250     4,781     1.000         g600
-sys_clk     slow      0.767 to 1.110  1.070 to 1.391  0.321     462       1.246         g600
-sys_clk     typical   0.492 to 0.781  0.657 to 0.932  0.275     462       0.812         g600
-sys_clk     fast      0.349 to 0.585  0.436 to 0.673  0.237     462       0.568         g600
-ring_clk    slow      0.389 to 0.630  0.518 to 0.760  0.241     95        0.594         g600
-ring_clk    typical   0.255 to 0.430  0.329 to 0.505  0.176     95        0.383         g600
-ring_clk    fast      0.180 to 0.312  0.222 to 0.355  0.133     95        0.262         g600
+rx_clk      slow      1.959 to 2.411  2.245 to 2.698  0.453     4,789     2.298         r21
+rx_clk      typical   1.249 to 1.598  1.414 to 1.764  0.350     4,789     1.464         r21
+rx_clk      fast      0.851 to 1.133  0.948 to 1.230  0.283     4,789     0.990         r21
+sys_clk     slow      0.854 to 1.174  1.140 to 1.465  0.325     642       1.227         r21
+sys_clk     typical   0.554 to 0.828  0.713 to 0.985  0.272     642       0.798         r21
+sys_clk     fast      0.392 to 0.626  0.481 to 0.718  0.237     642       0.560         r21
+ring_clk    slow      0.372 to 0.562  0.504 to 0.695  0.191     95        0.580         r21
+ring_clk    typical   0.244 to 0.391  0.319 to 0.468  0.148     95        0.377         r21
+ring_clk    fast      0.172 to 0.288  0.214 to 0.332  0.117     95        0.259         r21
 ==========  ========  ==============  ==============  ========  ========  ============  =======
 
 The ADC forwards rx_clk with its data, and its window (data changes 3.3 to
@@ -221,22 +223,22 @@ functional budget on the 40 ns clocks, and the scan ports have 8 ns.
 Clock     Ports                                  Budget (max, min)  Counted   Worst setup slack  Worst hold slack   Run
                                                                     from
 ========  =====================================  =================  ========  =================  =================  =======
-rx_clk    adc_data (in)                          4.0, 3.3 ns        pin       3.139 ns, fast     1.074 ns, slow     g600
-rx_clk    dec_decision, dec_decision_valid (in)  2.9, 0.0 ns        mean      1.715 ns, slow     0.120 ns, fast     g600
-rx_clk    dec_soft_data, dec_soft_valid (out)    3.3, 0.0 ns        mean      1.901 ns, slow     0.150 ns, fast     g600
-sys_clk   pnt_report_ready (in)                  8.0, 0.0 ns        mean      8.648 ns, slow     0.268 ns, fast     g600
-sys_clk   pnt_report_data, pnt_report_valid,     9.0, 0.0 ns        mean      8.953 ns, slow     0.320 ns, fast     g600
+rx_clk    adc_data (in)                          4.0, 3.3 ns        pin       3.151 ns, fast     1.072 ns, slow     r21
+rx_clk    dec_decision, dec_decision_valid (in)  2.9, 0.0 ns        mean      1.646 ns, slow     0.242 ns, fast     r21
+rx_clk    dec_soft_data, dec_soft_valid (out)    3.3, 0.0 ns        mean      2.334 ns, slow     0.109 ns, fast     r21
+sys_clk   pnt_report_ready (in)                  8.0, 0.0 ns        mean      7.669 ns, slow     0.180 ns, fast     r21
+sys_clk   pnt_report_data, pnt_report_valid,     9.0, 0.0 ns        mean      9.240 ns, slow     0.148 ns, fast     r21
           pnt_report_first, pnt_rx_lost (out)
-ring_clk  ring_in_data, ring_in_frame (in)       20.0, 0.0 ns       mean      17.459 ns, slow    0.338 ns, fast     g600
-ring_clk  ring_out_data, ring_out_frame (out)    18.0, 0.0 ns       mean      20.293 ns, slow    0.105 ns, fast     g600
-rx_clk    scan_in[5:0], scan_out[5:0]            2.0, 0.0 ns        mean      2.686 ns, slow     0.129 ns, fast     g600
-sys_clk   scan_in[6], scan_out[6]                4.0, 0.0 ns        mean      13.938 ns, slow    0.119 ns, fast     g600
-ring_clk  scan_in[7], scan_out[7]                8.0, 0.0 ns        mean      29.531 ns, slow    0.329 ns, fast     g600
+ring_clk  ring_in_data, ring_in_frame (in)       20.0, 0.0 ns       mean      17.457 ns, slow    0.345 ns, fast     r21
+ring_clk  ring_out_data, ring_out_frame (out)    18.0, 0.0 ns       mean      20.193 ns, slow    0.121 ns, fast     r21
+rx_clk    scan_in[5:0], scan_out[5:0]            2.0, 0.0 ns        mean      2.725 ns, slow     0.121 ns, fast     r21
+sys_clk   scan_in[6], scan_out[6]                4.0, 0.0 ns        mean      13.884 ns, slow    0.205 ns, fast     r21
+ring_clk  scan_in[7], scan_out[7]                8.0, 0.0 ns        mean      29.505 ns, slow    0.352 ns, fast     r21
 ========  =====================================  =================  ========  =================  =================  =======
 
 Sign-off of the same database under the 550 Mbaud limits, at 7.272 ns,
-gave worst setup slacks of 3.727 ns on adc_data at fast, and of 2.302 ns on
-the decisions, 2.489 ns on the soft outputs and 3.274 ns on scan_in[5:0]
+gave worst setup slacks of 3.739 ns on adc_data at fast, and of 2.234 ns on
+the decisions, 2.922 ns on the soft outputs and 3.312 ns on scan_in[5:0]
 and scan_out[5:0] at slow. Its hold slacks and its sys_clk and ring_clk
 setup slacks are those of the table.
 
@@ -269,10 +271,10 @@ rx_clk      third rx_clk edge after por_n rises                alignment buffers
                                                                integrator and report writer, one stage each
 ==========  =================================================  ====================================================
 
-The least recovery and removal slacks of run g600 in func at the 600 Mbaud
-grade were 2.887 ns and 0.837 ns at slow, 4.261 ns and 0.435 ns at typical,
-and 5.014 ns and 0.217 ns at fast. Under the 550 Mbaud limits the least
-recovery slacks were 3.475 ns, 4.849 ns and 5.602 ns at the same corners,
+The least recovery and removal slacks of run r21 in func at the 600 Mbaud
+grade were 3.328 ns and 0.954 ns at slow, 4.501 ns and 0.559 ns at typical,
+and 5.141 ns and 0.356 ns at fast. Under the 550 Mbaud limits the least
+recovery slacks were 3.916 ns, 5.088 ns and 5.729 ns at the same corners,
 and the removal slacks were the same as at 600 Mbaud.
 
 7 Clock stop and restart
@@ -282,18 +284,19 @@ sys_clk must always run. rx_clk may stop at any time, and ring_clk may stop
 between ring transactions. The behaviour seen at the ports is listed below
 with the limits of the specification and the worst cases of the testbench's
 two rx_stop runs (seeds 1 and 2), on random-phase stops of rx_clk, in
-release 2.0's sign-off at each grade's period. The flag limit is in
-nanoseconds and the restart limit in rx_clk cycles of the grade.
+sign-off at each grade's period. The flag limit is in nanoseconds and the
+restart limit in rx_clk cycles of the grade, counted as in Nepheline-QTR
+interface, section 6.3.
 Sign-off's gate-level simulation of the same runs, on the synthesized and
 the final netlist, gave the same figures at both grades.
 
 =================================================  ===============  ==================  ==================  =======
 Event at the ports                                 Limit            600 Mbaud grade     550 Mbaud grade     Run
 =================================================  ===============  ==================  ==================  =======
-pnt_rx_lost rises after the last rx_clk edge       200 ns           139 and 133 ns      131 and 137 ns      g600
-pnt_rx_lost falls after rx_clk returns             none             98 and 107 ns       111 and 108 ns      g600
-valid soft words after rx_clk returns              32 cycles        19 and 21 cycles    17 and 23 cycles    g600
-register writes or reports lost                    none             none                none                g600
+pnt_rx_lost rises after the last rx_clk edge       200 ns           139 and 133 ns      131 and 137 ns      r21
+pnt_rx_lost falls after rx_clk returns             none             98 and 107 ns       111 and 108 ns      r21
+valid soft words after rx_clk returns              32 cycles        20 and 22 cycles    18 and 24 cycles    r21
+register writes or reports lost                    none             none                none                r21
 =================================================  ===============  ==================  ==================  =======
 
 dec_soft_valid falls at a restart and rises again with the first word made
@@ -302,9 +305,9 @@ interrupted flag, and a register written while rx_clk is stopped takes
 effect when it returns. Idle, entered by clearing RX_CTRL.ENABLE, drops
 dec_soft_valid before the lane, combiner and integrator clocks stop.
 Nepheline-QTR interface, section 6, gives the details. The stop and restart
-campaign of release 2.0 over every scenario, on the RTL at both periods
-and on the final netlist at 6.666 ns, is given in the record of run g600,
-section 1.
+campaign of release 2.1 over every scenario, on the RTL at both periods, is
+given in the record of run r21, section 5. It was not run on the final
+netlist.
 
 8 Scan
 ======
@@ -317,16 +320,16 @@ the clock gates pass the clock while scan_en is 1. The reset
 synchronizers and reset stage registers are not on a chain. In func,
 scan_en and scan_mode must be 0.
 
-The chains measured by scripts/scan_shift.sh on release 2.0's database,
+The chains measured by scripts/scan_shift.sh on release 2.1's database,
 each shifting intact after exactly its length, are listed below.
 
 =============  ==========  ==============  =======
 Chains         Clock       Flip-flops      Run
 =============  ==========  ==============  =======
-0, 1, 3 and 4  rx_clk      786 each        g600
-2 and 5        rx_clk      787 each        g600
-6              sys_clk     438             g600
-7              ring_clk    91              g600
+0 and 3        rx_clk      787 each        r21
+1, 2, 4 and 5  rx_clk      788 each        r21
+6              sys_clk     618             r21
+7              ring_clk    91              r21
 =============  ==========  ==============  =======
 
 9 Power
@@ -339,18 +342,18 @@ The block has one supply, VDD, and ground, VSS. Both are vertical
 TopMetal1 straps that run the full height of the block and are its supply
 pins. Inside, the straps feed the Metal1 followpin rails through via
 stacks, and horizontal Metal5 straps over each SRAM feed the SRAMs' Metal4
-bars. Signals use Metal1 to Metal5. The grid of release 2.0 is listed
+bars. Signals use Metal1 to Metal5. The grid of release 2.1 is listed
 below.
 
 ===================  ==================================================  =======
 Item                 Value                                               Run
 ===================  ==================================================  =======
-die                  2049.12 x 1462.86 um                                g600
-TopMetal1 straps     27 VDD and 27 VSS, 2.2 um wide, 75.6 um pitch,      g600
+die                  2049.12 x 1462.86 um                                r21
+TopMetal1 straps     27 VDD and 27 VSS, 2.2 um wide, 75.6 um pitch,      r21
                      VDD from x = 60.38 um, VSS from x = 22.58 um
-Metal5 core straps   2.0 um wide, 75.6 um pitch, joined to TopMetal1     g600
-Metal5 SRAM straps   a pair every 20 um over each SRAM                   g600
-Metal1 rails         0.44 um followpins                                  g600
+Metal5 core straps   2.0 um wide, 75.6 um pitch, joined to TopMetal1     r21
+Metal5 SRAM straps   a pair every 20 um over each SRAM                   r21
+Metal1 rails         0.44 um followpins                                  r21
 ===================  ==================================================  =======
 
 9.2 IR drop
@@ -360,7 +363,7 @@ The specification limits the static IR drop to 2.5% on each rail, which is
 30 mV at 1.20 V. In a hierarchy the drops of the levels add, so the block
 takes a share of that limit and the chip grid gets the rest. Sign-off
 measured the block's drop at the typical corner and the full-load power of
-the workload at the 600 Mbaud grade (176.9 mW with the SRAMs), fed ideally
+the workload at the 600 Mbaud grade (179.1 mW with the SRAMs), fed ideally
 along the whole length of every TopMetal1 strap. The chip grid must
 therefore contact every strap along its length, and deliver the supply to
 the straps within the remainder below.
@@ -368,12 +371,12 @@ the straps within the remainder below.
 =====  ==================  ==============  ======================  =======
 Rail   Block drop          Share of limit  Left to the chip grid   Run
 =====  ==================  ==============  ======================  =======
-VDD    3.06 mV (0.255%)    10.2%           26.9 mV                 g600
-VSS    2.83 mV (0.236%)    9.4%            27.2 mV                 g600
+VDD    2.63 mV (0.220%)    8.8%            27.4 mV                 r21
+VSS    2.60 mV (0.217%)    8.7%            27.4 mV                 r21
 =====  ==================  ==============  ======================  =======
 
-Under the 550 Mbaud limits the workload draws 162.3 mW with the SRAMs, and
-sign-off measured 2.80 mV on VDD and 2.59 mV on VSS, so the remainders
+Under the 550 Mbaud limits the workload draws 164.3 mW with the SRAMs, and
+sign-off measured 2.41 mV on VDD and 2.38 mV on VSS, so the remainders
 above cover both grades.
 
 9.3 Idle power
@@ -385,7 +388,7 @@ at most 15% of full load. scripts/idle_power.sh runs sign-off's power check
 on the workload run's full-load window (15,372 to 75,366 ns) and its idle
 window (79,306 to 87,306 ns) at the 600 Mbaud grade, at the typical corner
 with sign-off's extraction. The SRAMs' own power is left out. The ratio was
-not measured at the 550 Mbaud grade for release 2.0.
+not measured at the 550 Mbaud grade for release 2.1.
 
 The script then sums sign-off's figure of every instance by clock domain
 and by group, with the groups that sign-off uses: clock tree (every cell
@@ -399,29 +402,29 @@ sign-off's standard-cell figure, and each group to sign-off's own figure
 for it, within 0.1% of the total, or the script fails. The sums use
 sign-off's own instance figures, so only rounding can differ.
 
-The idle window of release 2.0 is split below (``scripts/idle_power.sh
-release``, 6.923 mW against 115.190 mW at full load, 6.01%).
+The idle window of release 2.1 is split below (``scripts/idle_power.sh
+r21ck``, 7.669 mW against 117.430 mW at full load, 6.53%).
 
 ==========================================================  ==========  ==========  ========  ==========  ======  =======
 Part of the idle figure                                     Clock tree  Registers   Logic     Total       Share   Run
 ==========================================================  ==========  ==========  ========  ==========  ======  =======
-rx_clk, ahead of every gate (96 tree cells, 139 registers)  2.924 mW    0.958 mW              3.881 mW    56.1%   g600
-rx_clk, behind the four lane gates                          0.010 mW    0.580 mW              0.590 mW    8.5%    g600
-rx_clk, behind the combiner gate                            0.003 mW    0.013 mW              0.016 mW    0.2%    g600
-rx_clk, behind the integrator gate                          0.003 mW    0.001 mW              0.003 mW    0.0%    g600
-rx_clk, logic                                                                       0.008 mW  0.008 mW    0.1%    g600
-sys_clk (ungated tree, 460 registers, logic)                1.206 mW    1.022 mW    0.002 mW  2.230 mW    32.2%   g600
-ring_clk (stopped in the window)                            0.000 mW    0.000 mW    0.000 mW  0.000 mW    0.0%    g600
-logic reached from input ports only                                                 0.194 mW  0.194 mW    2.8%    g600
-tie, spare and filler cells, crossing logic                             0.000 mW    0.001 mW  0.001 mW    0.0%    g600
-total                                                       4.145 mW    2.573 mW    0.204 mW  6.923 mW    100%    g600
+rx_clk, ahead of every gate (97 tree cells, 139 registers)  2.920 mW    0.959 mW              3.878 mW    50.6%   r21
+rx_clk, behind the four lane gates                          0.010 mW    0.579 mW              0.589 mW    7.7%    r21
+rx_clk, behind the combiner gate                            0.003 mW    0.013 mW              0.016 mW    0.2%    r21
+rx_clk, behind the integrator gate                          0.003 mW    0.001 mW              0.003 mW    0.0%    r21
+rx_clk, logic                                                                       0.008 mW  0.008 mW    0.1%    r21
+sys_clk (ungated tree, 640 registers, logic)                1.549 mW    1.411 mW    0.002 mW  2.963 mW    38.6%   r21
+ring_clk (stopped in the window)                            0.000 mW    0.000 mW    0.000 mW  0.000 mW    0.0%    r21
+logic reached from input ports only                                                 0.210 mW  0.210 mW    2.7%    r21
+tie, spare and filler cells, crossing logic                             0.000 mW    0.001 mW  0.001 mW    0.0%    r21
+total                                                       4.484 mW    2.963 mW    0.221 mW  7.669 mW    100%    r21
 ==========================================================  ==========  ==========  ========  ==========  ======  =======
 
 The clock gates leave the rx trunk ahead of them running, and its buffers
 and the registers ahead of the gates are over half of the idle figure.
 Behind the closed lane gates, the ADC capture registers still draw internal
 power, because adc_data keeps changing in idle. The always-running sys
-domain is about a third of the figure.
+domain is about two fifths of the figure.
 
 10 SRAM input stages, diodes and spare cells
 ============================================
@@ -498,7 +501,7 @@ The signal wires of the release may pass over a spare's output pin, as
 they did over several spares of release 1.1 near the register file. A
 Metal2 keep-out over each spare output was tried in the flow, and the
 router could not reach the spares' own inputs under it (929 shorts with
-the tie wires after five passes), so release 2.0 has no keep-out. A metal
+the tie wires after five passes), so release 2.1 has no keep-out. A metal
 change must route to a spare's output around the wires above it, or pick
 another spare of the group.
 

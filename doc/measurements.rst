@@ -321,7 +321,7 @@ comes in the same time step as its check, and adds the cases of the four
 port mends and of the reset test (runs/r21.rst, section 1), and counts the
 restart cycles as in section 6.1. ``make campaign`` at 6.666 ns and ``make
 campaign CAMPAIGN_DESIGN=design_g550.json`` at 7.272 ns passed all 220 runs
-each on the RTL of run r21 (commit 05e862e), with 2,518 stops of rx_clk and
+each on the RTL of run r21 (commit 778c9a1), with 2,518 stops of rx_clk and
 226 and 225 pauses of ring_clk. The run reset_ring with seed 9, which failed
 in release 2.0, passed at both periods. The worst restart is 27 cycles at
 both periods against the limit of 32, and the worst flag time 140.0 ns

@@ -448,7 +448,7 @@ These counts are estimates from the structure of the design. The figures
 measured on release 2.1's RTL are listed below. They come from ``python3
 scripts/campaign.py --seeds 20 --design FILE``, with design.json and with
 design_g550.json, which runs every scenario with 20 seeds and 12 stops a
-run (runs/r21.rst, section 5). Sign-off's testbench gives 19 and 17 cycles
+run (runs/r21.rst, section 5). Sign-off's testbench gives 20 and 18 cycles
 (bench_restart_cycles) and 139 and 131 ns (bench_rx_lost_flag_ns) at the
 two periods.
 
