@@ -104,7 +104,7 @@ campaign.rst records the stop and restart campaign and the mutants it
 answers. runs/signoff.csv holds the figures of the recorded sign-off runs of
 release (rows qtr), r11 (rows qtr_r11) and r12 (rows qtr_r12).
 
-(10) Release 2.1 (runs/r21.rst): the mended RTL through the flow at commit
-d666743 and ``make eco`` at commit 596e6c8, which splits three clock
-leaves. The figures are those of the ECO variant r21ck, which the release
-variant equals byte for byte.
+(10) Release 2.1 (runs/r21.rst): ``make signoff`` in a clean checkout of
+commit 778c9a1, the mended RTL through the flow and ``make eco``, which
+takes out the rebuffer chains and splits three clock leaves. Its release
+variant equals the working checkout's ECO variant r21ck byte for byte.

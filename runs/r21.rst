@@ -112,15 +112,15 @@ capacitance, hold buffers, 163 nets routed again).
 ============
 
 The tree stage padded the rx leaves as in release 2.0. The release
-database reads the figures below (scripts/measure.sh release, with
-sign-off's extraction of each corner, measure.txt).
+database of the run of record reads the figures below (scripts/measure.sh
+release, with sign-off's extraction of each corner, measure.txt).
 
 ==============  ==========  ==========  ==========  =========  ===========
 Clock           Slow        Typical     Fast        Sinks      Insertion,
                                                                slow
 ==============  ==========  ==========  ==========  =========  ===========
 rx_clk          0.453 ns    0.350 ns    0.283 ns    4,789      2.698 ns
-sys_clk         0.370 ns    0.270 ns    0.237 ns    642        1.465 ns
+sys_clk         0.325 ns    0.272 ns    0.237 ns    642        1.465 ns
 ring_clk        0.191 ns    0.148 ns    0.117 ns    95         0.695 ns
 ==============  ==========  ==========  ==========  =========  ===========
 
@@ -153,20 +153,25 @@ pointer and of its Gray copy, and names it u_report.read_pointer[5], which
 the crossing entry of the Gray pointers did not name. Both configurations
 now list it, and ``signoff run --only crossings`` then passed (9 of 9).
 
-=======================  ====================  ====================
-Figure                   Release 2.0 (g600)    Release 2.1 (r21)
-=======================  ====================  ====================
-setup, slow, func        +0.015 ns             +0.045 ns
-hold, fast, func         +0.079 ns             +0.100 ns
-power, workload          176.9 mW              179.1 mW
-IR drop, worst rail      0.255%                0.226% (2.71 mV)
-mutants, all draw        26 of 30              27 of 30
-mutants, control draw    18 of 20              19 of 20
-instances, synthesis     78,506                79,257
-cell area                896,301 um2           918,117 um2
-idle power               6.01%                 6.54%
-scan flip-flops          5,247                 5,435
-=======================  ====================  ====================
+The figures of the release database as first judged, before the leaf split
+of section 4, and of the run of record (section 6) are compared with
+release 2.0's below, at the 600 Mbaud grade.
+
+=======================  ====================  ====================  ====================
+Figure                   Release 2.0 (g600)    Before the split      Release 2.1 (r21)
+=======================  ====================  ====================  ====================
+setup, slow, func        +0.015 ns             +0.045 ns             +0.047 ns
+hold, fast, func         +0.079 ns             +0.100 ns             +0.099 ns
+clock-pin slew, worst    below 150 ps          214.9 ps              90.8 ps
+power, workload          176.9 mW              179.1 mW              179.1 mW
+IR drop, worst rail      0.255%                0.226% (2.71 mV)      0.220% (2.63 mV)
+mutants, all draw        26 of 30              27 of 30              27 of 30
+mutants, control draw    18 of 20              19 of 20              19 of 20
+instances, synthesis     78,506                79,257                79,257
+cell area                896,301 um2           918,117 um2           918,221 um2
+idle power               6.01%                 6.54%                 6.53%
+scan flip-flops          5,247                 5,435                 5,435
+=======================  ====================  ====================  ====================
 
 The survivors of the draw are 9 (a lane's reset stage without reset), 10
 (a lane clock gate's test enable stuck at 1), 22 (an arm of the clear
@@ -178,35 +183,56 @@ the fourth and fifth ring_clk edges after the ring reset release, before a
 request can wait for it.
 
 The campaign passed 220 of 220 runs at each grade on the RTL
-(campaign_600.txt, campaign_550.txt), with a worst restart of 26 cycles
-and a worst flag time of 140.0 ns, as in release 2.0. It was not run on
-the final netlist.
+(campaign_600.txt, campaign_550.txt) and on the final netlist
+(campaign_netlist_600.txt, campaign_netlist_550.txt), with the same
+figures on both. The worst restart is 27 cycles, counted from 1 at the
+first edge after the return as interface section 6.3 counts it, and the
+worst flag time is 140.0 ns. Release 2.0's figures, counted from 0, were
+26 cycles and 140.0 ns.
 
 6 Runs
 ======
 
-The release database was built in the working checkout from an empty
-build folder at NUM_CORES 8: the flow at commit d666743 (the mended RTL;
-the flow's inputs did not change after it) and ``make eco`` at commit
-12a1d9f. A clean checkout of 98e6e75, brought forward to 12a1d9f after its
-flow stages, built the same base and release databases: 1_2_yosys.v and
-the 6_final.odb, 6_final.v and 6_final.def of both variants are
-byte-identical, and the release GDS differs in its date stamps. The sign-off
-runs of section 5, ``make check-spares``, ``scripts/measure.sh release``
-and the campaigns ran in the working checkout on that database.
+The run of record is ``make signoff`` in a clean checkout of commit
+778c9a1 with an empty build folder, at NUM_CORES 8 and SIGNOFF_JOBS 12 (155
+minutes). It built the flow's variant base and ``make eco``'s variant
+release, leaf split included, and ran the seven steps of
+scripts/release_signoff.sh. Every step passed and make exited 0
+(release_run.txt), as listed below.
 
-The leaf split was then added to eco_repair.tcl. ``make eco
-ECO_VARIANT=r21ck`` built it first, and ``signoff run
-signoff/qtr_g600.toml -D variant=r21ck --record`` gave SIGNOFF PASS, 29
-passed, with setup +0.047 ns, hold +0.099 ns, power 179.1 mW, IR drop
-0.220% and mutants 27 of 30 and 19 of 20 (release_run.txt). The same run
-of signoff/qtr.toml gave SIGNOFF PASS, 29 passed, with setup +0.634 ns and
-mutants 26 of 30 and 19 of 20. ``make eco``
-at the commit of the split rebuilt the variant release, whose 6_final.odb,
-6_final.v and 6_final.def equal r21ck's byte for byte.
-``scripts/measure.sh r21ck`` passed with the same clock figures as above
-except sys_clk at slow, 0.325 ns.
+============  ====================================================================
+Step          Result
+============  ====================================================================
+signoff-600   SIGNOFF PASS qtr_g600, 29 passed, setup +0.047 ns, hold +0.099 ns
+signoff-550   SIGNOFF PASS qtr, 29 passed, setup +0.634 ns
+views         GDS, LEF, Liberty and SPEF at three corners, netlist, SDC
+check-views   663 port checks a corner within tolerance, VIEWS PASS
+check-spares  80 passed
+antenna       0 gate shapes marked by the stricter deck
+measure       8 passed, 0 failed (measure.txt)
+============  ====================================================================
 
-``make antenna-strict`` marked no gate. ``make views``, ``make
-check-views``, the campaign on the final netlist and ``make signoff`` as one run were not run
-for release 2.1.
+The clean checkout has no copy of the locked limits beside it, so the lock
+check was not applicable there. The same configurations passed it in the
+working checkout. ``signoff run --release`` of both configurations gave
+SIGNOFF PASS on the run of record's database, in the same checkout after
+make (29 passed, lock not applicable), and in the working checkout at
+778c9a1 on its release variant (30 passed, lock and record included).
+
+The run's 1_2_yosys.v and base 6_final.odb equal those of the working
+checkout's build, and its release variant's 6_final.odb, 6_final.v and
+6_final.def equal those of the ECO variant r21ck, on which sections 4 and 5
+were first judged (SHA-256 beginning cc963d0c, d4f23b3f and 1a21b0a3). The
+views' Liberty files equal those written from r21ck, and sign-off's timing
+reports differ only in the checkout's path.
+
+An earlier clean checkout of 05e862e, whose sources equal 778c9a1's except
+runs/signoff.csv, built the same databases. Its sign-off steps were
+stopped, because the restart now counts from 1 and bench_restart_cycles
+had moved from the recorded 19 and 17 cycles to 20 and 18, outside the
+record check's 2%. ``signoff run --only bench --record`` at both grades
+renewed the bench figures (commit 778c9a1) before the run of record.
+
+The campaigns of section 5 ran in the working checkout, on the RTL and
+testbench of 778c9a1 and on r21ck's 6_final.v, the run of record's
+netlist.

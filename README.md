@@ -28,26 +28,25 @@ for each defect, and each fails on release 2.0's RTL. The ECO after routing
 now also takes out the rebuffer chains that repair_timing left, and
 buffers SRAM outputs near their limit.
 
-Release 2.1 is signed off at both grades on a database built by `make eco`
-at commit 596e6c8. It was built first as the ECO variant r21ck and judged
-there, and `make eco` then rebuilt the variant release byte for byte
-(6_final.odb, 6_final.v and 6_final.def). `signoff run
-signoff/qtr_g600.toml -D variant=r21ck` gives **SIGNOFF PASS**, 29
-passed, setup +0.047 ns at slow and hold +0.099 ns at fast, and `signoff
-run signoff/qtr.toml -D variant=r21ck` gives **SIGNOFF PASS**, 29 passed,
-setup +0.634 ns. The flow's base database was rebuilt byte for byte in a
-clean checkout. `scripts/measure.sh r21ck` and `make antenna-strict` on the
-release GDS passed on this database, and the campaign passed 220 of 220
-runs at each grade on the RTL. `make check-spares` passed (80 passed) on
-the release database. `make views`, `make check-views`
-and `make signoff` as one run in a clean checkout were not run for release
-2.1 (runs/r21.rst, section 6).
+Release 2.1 is commit 778c9a1. `make signoff` in a clean checkout of that
+commit, with an empty build folder, rebuilt the flow and the ECO, leaf split
+included, and passed all seven of its steps (runs/r21.rst, section 6, and
+runs/r21/release_run.txt). `signoff run signoff/qtr_g600.toml` gives
+**SIGNOFF PASS**, 29 passed, setup +0.047 ns at slow and hold +0.099 ns at
+fast, and `signoff run signoff/qtr.toml` gives **SIGNOFF PASS**, 29 passed,
+setup +0.634 ns. The views and their check, the spares, the stricter
+antenna deck and `scripts/measure.sh release` passed in the same run.
+`signoff run --release` gives **SIGNOFF PASS** for both configurations on
+that database. The clean checkout has no copy of the locked limits beside
+it, so its lock check was not applicable. The lock check passed in the
+working checkout, where `signoff run --release` on a byte-identical database gave
+30 passed for each configuration. The stop and restart campaign passed 220
+of 220 runs at each grade, on the RTL and on the final netlist.
 
-The first ECO of this run left four clock pins over the 150 ps slew limit
-at the typical corner, on tree leaves that span up to 550 um. The ECO now
-splits such leaves, and the worst clock-pin slew is 90.8 ps. The crossing
-of the report read pointer's top bit, which synthesis keeps in one register
-with its Gray copy, is listed in both configurations.
+The ECO splits clock leaves whose far sinks miss the 150 ps clock-pin slew
+limit (three leaves, four sinks), so the worst clock-pin slew is 90.8 ps.
+The crossing of the report read pointer's top bit, which synthesis keeps in
+one register with its Gray copy, is listed in both configurations.
 
 ## Releases
 
@@ -60,11 +59,15 @@ commit with an empty build folder, as listed below.
 | 1.1 | 6344e51 | `make signoff` | release 1.0, then ECO 1.1 (diodes, buffers, spares), variant r11 |
 | 1.2 | 2bd0c89 | `make signoff` | releases 1.0 and 1.1, then the metal-only ECO 1.2, variant r12 |
 | 2.0 | d33be4e | `make signoff` | the flow at 6.666 ns, its hold and electrical ECO (variant release), and sign-off of both grades |
-| 2.1 | 596e6c8 | `make eco`, then sign-off | the mended RTL through the flow and the extended ECO (variant release) |
+| 2.1 | 778c9a1 | `make signoff` | the mended RTL through the flow at 6.666 ns, the ECO with its chain pass and leaf split (variant release), and sign-off of both grades |
 
 Their records stay in runs/ (release.rst, r11.rst, r12.rst, g600.rst,
 r21.rst). Release 2.0's ECO is the first pass of release 2.1's: its scripts
-are the same files at d33be4e.
+are the same files at d33be4e. The ECO scripts, patches and sign-off
+configurations of releases 1.0 to 1.2, which the 2.x layout does not use,
+are kept in eco/frozen under their original paths, outside the build and
+CI. They run from a checkout of 2bd0c89, whose `make signoff` rebuilt all
+three releases.
 
 ## Targets and results
 
@@ -72,8 +75,9 @@ The requirements' targets against run r21, for the 600 Mbaud grade unless
 marked. Timing, power and IR drop are sign-off's, with extraction at each
 corner. Skew, insertion, utilization, idle power, scan and four-state are
 `scripts/measure.sh release` on the same database. The stop and restart
-figures are the testbench's in sign-off and the campaign's on the RTL
-(runs/r21.rst, section 5).
+figures are the testbench's in sign-off and the campaign's on the RTL and
+the final netlist (runs/r21.rst, section 5). Restart cycles are counted as
+in interface section 6.3, from 1 at the first rx_clk edge after the return.
 
 | Target | Limit | Release 2.1 | |
 | --- | --- | --- | --- |
@@ -86,9 +90,9 @@ figures are the testbench's in sign-off and the campaign's on the RTL
 | clock-pin slew | 150 ps | 90.8 ps worst (214.9 ps before the leaves were split) | met |
 | throughput | 600 Msymbol/s | 4 symbols a cycle, 600.06 Msymbol/s | met |
 | ADC pins to soft output | 12 cycles | 8 cycles | met |
-| stopped rx_clk flagged | 200 ns | 139 ns (sign-off's bench), 140.0 ns (campaign, both grades) | met |
-| running again after rx_clk returns | 32 cycles (30 aimed at) | 19 in sign-off's bench, 26 worst in the campaign at both grades | met |
-| no write or report lost | none | none in the bench or in the campaign (220 of 220 runs at each grade) | met |
+| stopped rx_clk flagged | 200 ns | 139 ns (sign-off's bench), 140.0 ns (campaign, both grades, RTL and netlist) | met |
+| running again after rx_clk returns | 32 cycles (30 aimed at) | 20 in sign-off's bench (18 at 7.272 ns), 27 worst in the campaign at both grades, RTL and netlist | met |
+| no write or report lost | none | none in the bench or in the campaign (220 of 220 runs at each grade, RTL and netlist) | met |
 | idle power, standard cells | 15% of full load | 6.53% | met |
 | static IR drop per rail | 2.5% | 0.220% (2.63 mV), worst rail | met |
 | starting utilization | within a point of 53% | 52.85%, 2049.12 x 1462.86 um die | met |
@@ -99,15 +103,16 @@ figures are the testbench's in sign-off and the campaign's on the RTL
 
 Open and not run (signoff/pending holds no row):
 
-- The tree is no longer untouched after its stage: the ECO splits three
-  leaves of the routed database (four sinks), because the tree stage left
-  them over the clock-pin slew limit. The rx skew and insertion are the
-  same as before the split.
+- The tree is changed after its stage: the ECO splits three leaves of the
+  routed database (four sinks), because the tree stage left them over the
+  clock-pin slew limit. The rx skew and insertion are the same as before
+  the split.
 - The rx skew is 0.453 ns at slow, 47 ps below its limit (release 2.0:
   0.442 ns), and idle power rose from 6.01% to 6.53% of full load.
-- `make views`, `make check-views` and `make signoff` as a whole were not
-  run on release 2.1, and the campaign was not run on its final netlist. The integration notes' figures marked g600 are
-  release 2.0's.
+- The campaigns on release 1.x's RTL (measurements sections 6.4 and 6.5)
+  reached 33 cycles in reset_rx as interface section 6.3 counts them, one
+  over the limit of 32, because their testbench counted from 0. Release
+  2.0's shorter restart, kept in 2.1, reaches 27.
 - A survivor of sign-off's control draw, u_regs.sys_ack_toggle never reset,
   has no port-level case: its false acknowledge lasts one ring_clk cycle, on
   the fourth and fifth edges after the ring reset release, before any
@@ -132,7 +137,9 @@ It runs `signoff run signoff/qtr_g600.toml --only lock,design,bench,coverage,mut
 lock,design,bench`), the mutants of the loss flag logic, the model's tests,
 the four-state reset simulation, the flow through placement, the floorplan
 check and `signoff run --early` on the placed database, and ends with a line
-`N passed, N failed`. A dry run in a clean clone of commit 12a1d9f with an empty HOME (later commits change documents, run records, the sign-off configurations, signoff/pending and the ECO script, which CI does not run) gave 10 passed, 0 failed in about 60 minutes on a busy machine. Other targets:
+`N passed, N failed`. A dry run in a clean clone of commit df12462 with an empty HOME gave 10
+passed, 0 failed in 67 minutes on a busy machine. Later commits change only
+documents and run records. Other targets:
 
 | Target | Builds |
 | --- | --- |
