@@ -137,8 +137,8 @@ It runs `signoff run signoff/qtr_g600.toml --only lock,design,bench,coverage,mut
 lock,design,bench`), the mutants of the loss flag logic, the model's tests,
 the four-state reset simulation, the flow through placement, the floorplan
 check and `signoff run --early` on the placed database, and ends with a line
-`N passed, N failed`. A dry run in a clean clone of commit df12462 with an empty HOME gave 10
-passed, 0 failed in 67 minutes on a busy machine. Later commits change only
+`N passed, N failed`. A dry run in a clean clone of commit fc340bc with an empty HOME gave 10
+passed, 0 failed in 46 minutes, beside other runs. Later commits change only
 documents and run records. Other targets:
 
 | Target | Builds |
