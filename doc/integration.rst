@@ -305,9 +305,8 @@ interrupted flag, and a register written while rx_clk is stopped takes
 effect when it returns. Idle, entered by clearing RX_CTRL.ENABLE, drops
 dec_soft_valid before the lane, combiner and integrator clocks stop.
 Nepheline-QTR interface, section 6, gives the details. The stop and restart
-campaign of release 2.1 over every scenario, on the RTL at both periods, is
-given in the record of run r21, section 5. It was not run on the final
-netlist.
+campaign of release 2.1 over every scenario, on the RTL and on the final
+netlist at both periods, is given in the record of run r21, section 5.
 
 8 Scan
 ======
